@@ -10,27 +10,28 @@ Ports
 
 .. table:: Ports
 
-   ==========================================  =====  ==========  ========================================================
-   port                                        dir    clock       function
-   ==========================================  =====  ==========  ========================================================
-   ``clk``                                     in                 main clock, 1474.56 MHz, pin at the southwest corner
-   ``rst_n``                                   in     async       core reset, active low, pin at the southwest corner
-   ``tx_i[15:0]``, ``tx_q[15:0]``              in     clk         transmit sample, north edge
-   ``tx_valid``                                in     clk         transmit strobe, at most one in 24 cycles
-   ``rx<b>_in_i[15:0]``, ``rx<b>_in_q[15:0]``  in     clk         receive sample of branch b = 0..3, west edge
-   ``rx<b>_in_valid``                          in     clk         receive strobe, at most one in 12 cycles, all four together
-   ``rx<b>_out_i[15:0]``, ``rx<b>_out_q[15:0]`` out   clk         cancelled sample, east edge
-   ``rx<b>_out_valid``                         out    clk         output strobe, 4 cycles after the input strobe is sampled
-   ``hclk``                                    in                 fabric clock, 250 MHz, south edge
-   ``hresetn``                                 in     hclk        fabric reset, active low, synchronous to ``hclk``
-   ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, in     hclk        AHB-Lite address phase, south edge
-   ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``,
-   ``hprot[3:0]``, ``hready``
-   ``hwdata[31:0]``                            in     hclk        AHB-Lite write data
-   ``hrdata[31:0]``, ``hreadyout``, ``hresp``  out    hclk        AHB-Lite response, straight from flip-flops
-   ``scan_en``, ``test_mode``                  in                 scan shift enable, test mode (reset synchronizer bypass)
-   ``scan_in[16:0]``, ``scan_out[16:0]``       in/out             scan chains; ``scan_out`` is low until chains are stitched
-   ==========================================  =====  ==========  ========================================================
+   ============================================  ===  =====  ===========================================================
+   port                                          dir  clock  function
+   ============================================  ===  =====  ===========================================================
+   ``clk``                                       in          main clock, 1474.56 MHz, pin at the southwest corner
+   ``rst_n``                                     in   async  core reset, active low, pin at the southwest corner
+   ``tx_i[15:0]``, ``tx_q[15:0]``                in   clk    transmit sample, north edge
+   ``tx_valid``                                  in   clk    transmit strobe, at most one in 24 cycles
+   ``rx<b>_in_i[15:0]``, ``rx<b>_in_q[15:0]``    in   clk    receive sample of branch b = 0..3, west edge
+   ``rx<b>_in_valid``                            in   clk    receive strobe, at most one in 12 cycles, all four together
+   ``rx<b>_out_i[15:0]``, ``rx<b>_out_q[15:0]``  out  clk    cancelled sample, east edge
+   ``rx<b>_out_valid``                           out  clk    output strobe, 4 cycles after the input strobe is sampled
+   ``hclk``                                      in          fabric clock, 250 MHz, south edge
+   ``hresetn``                                   in   hclk   fabric reset, active low, synchronous to ``hclk``
+   ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``    in   hclk   AHB-Lite address phase, south edge
+   ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``   in   hclk   AHB-Lite address phase, south edge
+   ``hprot[3:0]``, ``hready``                    in   hclk   AHB-Lite address phase, south edge
+   ``hwdata[31:0]``                              in   hclk   AHB-Lite write data
+   ``hrdata[31:0]``, ``hreadyout``, ``hresp``    out  hclk   AHB-Lite response, straight from flip-flops
+   ``scan_en``, ``test_mode``                    in          scan shift enable, test mode (reset synchronizer bypass)
+   ``scan_in[16:0]``                             in          scan chain inputs
+   ``scan_out[16:0]``                            out         scan chain outputs, low until the chains are stitched
+   ============================================  ===  =====  ===========================================================
 
 Samples are 16-bit two's complement. A strobe qualifies its sample in the cycle it is high. ``rx<b>_out_i`` and ``rx<b>_out_q``
 hold their last value while ``rx<b>_out_valid`` is low.
@@ -88,22 +89,22 @@ Offsets are byte addresses within the 4 KiB window. Reset values apply after ``r
 
 .. table:: Registers
 
-   ==============  ======  ======  ============  ========================================================================
-   offset          name    access  reset         contents
-   ==============  ======  ======  ============  ========================================================================
-   0x000           ID      RO      0x54484301    block identifier
-   0x004           CTRL    RW      0x00000401    control, fields below
-   0x008           DELAY   RW      0             [9:0] D; reads the D in effect
-   0x00C           NCO_FCW RW      0             NCO frequency word; reads the word in effect
-   0x010           NCO_GAIN RW     8             [4:0] right shift of the NCO steering term
-   0x014           STEER_MIN RW    0x00001000    energy floor for a delay step
-   0x018           STEER_RATIO RW  16            [4:0] multiple of the mean tap energy, in quarters
-   0x01C           STATUS  RW1C    0             [0] RANGE: a delay step was refused at 0 or 1,023; [1] STEPPED: a delay
-                                                 step was made; writing 1 clears a bit
-   0x020           UPDATE  RO      0             [31:16] number of tap updates since reset; [15:0] receive sample count,
-                                                 modulo 2^16, of the boundary at which the taps last changed
-   0x100 + 4i      TAP     RO      0             i = 8b + k, tap k of branch b; [15:0] real, [31:16] imaginary, Q3.12
-   ==============  ======  ======  ============  ========================================================================
+   ==========  ===========  ======  ==========  ========================================================================================
+   offset      name         access  reset       contents
+   ==========  ===========  ======  ==========  ========================================================================================
+   0x000       ID           RO      0x54484301  block identifier
+   0x004       CTRL         RW      0x00000401  control, fields below
+   0x008       DELAY        RW      0           [9:0] D; reads the D in effect
+   0x00C       NCO_FCW      RW      0           NCO frequency word; reads the word in effect
+   0x010       NCO_GAIN     RW      8           [4:0] right shift of the NCO steering term
+   0x014       STEER_MIN    RW      0x00001000  energy floor for a delay step
+   0x018       STEER_RATIO  RW      16          [4:0] multiple of the mean tap energy, in quarters
+   0x01C       STATUS       RW1C    0           [0] RANGE: a delay step was refused at 0 or 1,023
+                                                [1] STEPPED: a delay step was made; writing 1 clears a bit
+   0x020       UPDATE       RO      0           [31:16] number of tap updates since reset
+                                                [15:0] receive sample count, modulo 2^16, of the boundary at which the taps last changed
+   0x100 + 4i  TAP          RO      0           i = 8b + k, tap k of branch b; [15:0] real, [31:16] imaginary, Q3.12
+   ==========  ===========  ======  ==========  ========================================================================================
 
 Bits not named read as zero and ignore writes. Every other offset is unmapped.
 

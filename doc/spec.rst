@@ -23,24 +23,24 @@ between solves.
 
 .. table:: Units
 
-   ==================================  ======================  ==========================================
-   unit                                module                  rate
-   ==================================  ======================  ==========================================
-   first half-band interpolator        ``thc_halfband_interp`` one input per 24 cycles, 23 taps
-   second half-band interpolator       ``thc_halfband_interp`` one input per 12 cycles, 11 taps
-   harmonic generator                  ``thc_harmonic``        one sample per 6 cycles
-   NCO and mixer                       ``thc_nco``             one sample per 6 cycles
-   half-band decimator                 ``thc_halfband_decim``  one output per 12 cycles, 23 taps
-   history buffer                      ``thc_history``         one write, up to two reads per 12 cycles
-   branch canceller (four)             ``thc_branch``          one sample per 12 cycles
-   capture buffers                     ``thc_capture``         one write per 12 cycles, one read per cycle
-   correlation lanes (``LANES``)       ``thc_lane``            one product per cycle
-   correlation store and writeback     ``thc_correlation``     per lane round
-   DCD solver                          ``thc_solver``          per capture
-   delay and NCO steering              ``thc_steering``        per capture
-   AHB-Lite slave, register file       ``thc_ahb_slave``,      per transfer
-                                       ``thc_registers``
-   ==================================  ======================  ==========================================
+   ===============================  =======================  ===========================================
+   unit                             module                   rate
+   ===============================  =======================  ===========================================
+   first half-band interpolator     ``thc_halfband_interp``  one input per 24 cycles, 23 taps
+   second half-band interpolator    ``thc_halfband_interp``  one input per 12 cycles, 11 taps
+   harmonic generator               ``thc_harmonic``         one sample per 6 cycles
+   NCO and mixer                    ``thc_nco``              one sample per 6 cycles
+   half-band decimator              ``thc_halfband_decim``   one output per 12 cycles, 23 taps
+   history buffer                   ``thc_history``          one write, up to two reads per 12 cycles
+   branch canceller (four)          ``thc_branch``           one sample per 12 cycles
+   capture buffers                  ``thc_capture``          one write per 12 cycles, one read per cycle
+   correlation lanes (``LANES``)    ``thc_lane``             one product per cycle
+   correlation store and writeback  ``thc_correlation``      per lane round
+   DCD solver                       ``thc_solver``           per capture
+   delay and NCO steering           ``thc_steering``         per capture
+   AHB-Lite slave                   ``thc_ahb_slave``        per transfer
+   register file                    ``thc_registers``        per transfer
+   ===============================  =======================  ===========================================
 
 Number formats
 ==============
@@ -440,15 +440,13 @@ Memories
 
 .. table:: Macros
 
-   =====================  ===============  ==============================================  ===================================
-   instances              macro            contents                                        access
-   =====================  ===============  ==============================================  ===================================
-   ``u_history_ram[0..3]``  fakeram7_256x32  reference history, 1,024 samples             one write and up to two reads per 12
-                                                                                             cycles
-   ``u_capture_ram[0..9]``  fakeram7_256x32  two sets of reference and four residual       one write per 12 cycles, one read
-                                             captures                                      per cycle
-   ``u_correlation_ram``    fakeram7_128x64  two sets of the 68 entries in 64 words        writeback, then solver
-   =====================  ===============  ==============================================  ===================================
+   =======================  ===============  ================================================  ===========================================
+   instances                macro            contents                                          access
+   =======================  ===============  ================================================  ===========================================
+   ``u_history_ram[0..3]``  fakeram7_256x32  reference history, 1,024 samples                  one write and up to two reads per 12 cycles
+   ``u_capture_ram[0..9]``  fakeram7_256x32  two sets of reference and four residual captures  one write per 12 cycles, one read per cycle
+   ``u_correlation_ram``    fakeram7_128x64  two sets of the 68 entries in 64 words            writeback, then solver
+   =======================  ===============  ================================================  ===========================================
 
 The macros sit behind ``thc_sram_256x32`` and ``thc_sram_128x64``. Read data are registered next to the macro, because
 clock-to-output is 218 ps before derate. The macro contents are unknown after reset; nothing reads a word before writing it,

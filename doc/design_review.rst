@@ -1,0 +1,79 @@
+=============
+Design review
+=============
+
+The plan of the canceller was reviewed before design work by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each
+finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Findings
+R14 to R17 came from a second review of the adaptation and bus rules and were fixed before the RTL was written.
+
+A finding is closed when the test or run named in its row passes. The README lists which ones pass at the current commit.
+
+.. table:: Findings
+
+   =====  ==========================================  ========  ====================================================  ===========================================
+   id     failing case                                severity  fix                                                   covered by
+   =====  ==========================================  ========  ====================================================  ===========================================
+   R1     Storing q = lambda q + c keeps errors that  high      The solver writes its final residual back and the     model check ``r1`` (400 captures, m = 4);
+          earlier solves corrected. One tap, white              writeback forms beta = lambda rho + c (DCD-RLS).      bench run ``converge``
+          reference, m = 4: poles at 1.018, a                   R entries take the first rounds, cross-correlation
+          27-capture oscillation that doubles every             entries the last, and each solve ends before the
+          38 captures.                                          next cross-correlation writeback.
+   R2     History write on the transmit counter and   high      The decimator output is held and written in a slot    bench run ``review`` (cases ``offset_*``,
+          reads on the receive counter meet in one              of the receive counter that no read uses.             12 offsets, D = 4 and 100); assertion in
+          single-port macro at one of 12 offsets,                                                                     ``thc_history``
+          and a sample is lost.
+   R3     Macros are not cleared by reset. The first  high      Reset and a clear mark both correlation sets and      bench run ``review`` (case ``cold_start``);
+          writeback after reset reads unwritten R,              both capture sets empty, and no capture reads         gate simulation from random and all-ones
+          and with D = 1,023 the first captures read            history not written since reset (rule                 starts in sign-off
+          unwritten history.                                    ``256c - D >= G``).
+   R4     Registers behind a clock gate whose enable  high      The clock gate wrapper ORs its domain's reset into    bench run ``reset_core``
+          is low during reset keep taps, D and the              the enable.
+          NCO word through a core reset.
+   R5     Two-high macro columns make an 84 um band;  high      Lanes go into the channels between macro columns,     floorplan check and placement run record
+          lanes and the correlation macro then                  and every region's height follows from its cell
+          exceed a 147 um core before the branches              area at no more than 70% local density.
+          and the AHB get rows.
+   R6     M5 straps 10.8 um apart per net can miss    high      M5 straps 5.4 um apart per net over the macro band,   grid check in the floorplan stage
+          a macro's 8.26 um M4 bars, and one strap              and a floorplan check that every macro's bars cross
+          gives about 4% drop.                                  two straps of each net.
+   R7     Replay with R scaled by 1 - lambda is       medium    The first writeback after reset or a clear stores     model check ``r7``; bench run ``converge``
+          wrong until R reaches steady state: from              R = S times 2^m, and the replay count follows from
+          reset at m = 4 the tap overshoots to 1.72             ``LANES``.
+          times its value.
+   R8     A write of D, NCO word or order cleared     medium    Such a write takes effect at the next capture         bench run ``review`` (case ``midwrite``)
+          the state in mid-pass, a solve saw zero               boundary and discards the pass, the solve and the
+          diagonals and drove a tap to saturation.              step log of every capture begun before it.
+   R9     With the bus interface reset through a      medium    ``hresetn`` resets the bus interface directly, and    bench run ``reset_fabric``
+          synchronizer, a transfer in the first                 the slave inserts wait states until its end of the
+          cycle after ``hresetn`` rises completes               handshake is out of reset.
+          OKAY and is lost.
+   R10    Steering with D = 0 and the peak at tap 0   medium    A step that would leave 0 to 1,023 is not made, and   bench run ``range`` (cases ``range`` and
+          wraps D to 1,023, and nothing brings it               ``STATUS.RANGE`` records it.                          ``range_top``)
+          back.
+   R11    The loop budget of 658 ps left out the 5%   medium    600 ps before derate for clock-to-output, add and     placement run record (``accumulator`` path
+          late derate and the scan flip-flop's                  select.                                               group at SS with derates)
+          setup; a lane can miss by 30 ps.
+   R12    A tree that meets 60 ps of skew can clock   medium    Port registers are clocked from leaves at one depth,  waits for routing: sign-off timing
+          port registers 44 ps from their mean,                 ungated, within 25 ps of their mean at SS and FF.     (port_skew_ns) and the skew script per corner
+          beyond the 34 ps that sign-off allows.
+   R13    The core was sized before the scan swap,    medium    The core is sized from the area after the swap.       floorplan check (utilization before and
+          which adds about 1,020 um2 and raises                                                                       after the swap)
+          utilization from 63% to 67%.
+   R14    With no harmonic present the tap energy is  medium    D steps only when the edge tap's energy is above      bench run ``delay_steps``; model check
+          flat, its maximum lands on tap 0 or 7 by              ``STEER_MIN`` and above ``STEER_RATIO`` quarters of   ``steer``
+          chance, and steering walks D.                         the mean, and never on a tie.
+   R15    After a steering step, the pass in flight   medium    A step clears the correlation state and the step log  bench run ``delay_steps``
+          and the logged steps use the old indexing,            and discards the captures begun before it. The next
+          and the next solve shifts the taps again.             capture is recorded at once, because the reference
+                                                                line is consistent after a step.
+   R16    After an order or NCO write, the capture    medium    G moves to the first reference sample made only of    bench runs ``order3`` and ``review`` (case
+          unit records from history that still                  new harmonic samples, ``2t + 11``.                    ``midwrite``)
+          holds the old reference and the filter's
+          old contents.
+   R17    During a core reset alone, a slave that     medium    Wait states are only for the release of               bench runs ``reset_core`` and
+          waits for the handshake hangs the bus;                ``hresetn``. While the synchronized core reset is     ``reset_both``
+          one that answers OKAY loses writes.                   active the slave answers ERROR, and in the two or
+                                                                three ``hclk`` cycles after ``rst_n`` rises either
+                                                                answer is allowed.
+   =====  ==========================================  ========  ====================================================  ===========================================
