@@ -34,7 +34,7 @@ Ports
    ============================================  ===  =====  ===========================================================
 
 Samples are 16-bit two's complement. A strobe qualifies its sample in the cycle it is high. ``rx<b>_out_i`` and ``rx<b>_out_q``
-hold their last value while ``rx<b>_out_valid`` is low.
+hold their last value while ``rx<b>_out_valid`` is low, except that the core reset clears them to zero.
 
 Stream timing
 -------------
@@ -63,7 +63,7 @@ Outcomes
    case                                                      outcome
    ========================================================  ================================================================
    word access (``hsize`` = 2, ``haddr[1:0]`` = 0) to a      OKAY after wait states, while the access crosses to the main
-   mapped register, both resets high                         clock domain and back (about 4 to 6 ``hclk`` cycles)
+   mapped register, both resets high                         clock domain and back (5 to 7 ``hclk`` cycles)
    ``hsize`` other than 2, or ``haddr[1:0]`` not zero        ERROR, nothing written
    address not in the register map                           ERROR
    write to a read-only register                             ERROR, nothing written
