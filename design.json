@@ -67,8 +67,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=order3",
+      "+test=delay_steps",
+      "+test=nco_steer",
+      "+test=saturation",
+      "+test=range",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=review",
+      "+test=converge"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/thc_model.c",
