@@ -65,6 +65,14 @@ def channel(rng, peak, gain, spread=0.3):
     return taps * gain
 
 
+def two_path(rng, peak, second, gains, ratio):
+    taps = np.zeros((BRANCHES, TAPS), complex)
+    for b, gain in enumerate(gains):
+        taps[b, peak] = gain * np.exp(2j * np.pi * rng.random())
+        taps[b, second] = gain * ratio * np.exp(2j * np.pi * rng.random())
+    return taps
+
+
 def single_path(peak, gain, phase_deg):
     taps = np.zeros(TAPS, complex)
     taps[peak] = gain * np.exp(1j * np.deg2rad(phase_deg))
@@ -274,6 +282,49 @@ def delay_steps(driver, work):
     return case
 
 
+def steer_ratio(driver, work):
+    case = Case("steer_ratio", 30, delay=50, seed=21,
+                note="delay steering, m = 2, a second path at 0.85 of the edge tap (32 E / total near 18.5) at taps 0 "
+                     "and 1, then 7 and 6, STEER_RATIO lowered from 31 to 17 in each half")
+    standard_tx(case)
+    r = case.reference(driver, work, 2, 0)
+    switch = 14 * CAPTURE
+    first = two_path(case.rng, 0, 1, [0.8, 0.7, 0.9, 0.6], STEER_SECOND)
+    second = two_path(case.rng, 7, 6, [0.7, 0.9, 0.6, 0.8], STEER_SECOND)
+    case.add_harmonic(r, first, case.delay, stop=switch)
+    # the first half ends with D stepped down to 49, so the second channel is placed against that delay
+    case.add_harmonic(r, second, case.delay - 1, start=switch)
+    case.add_background(-45, -60)
+    case.write(DELAY, case.delay)
+    case.write(CTRL, ctrl(ADAPT | DELAY_STEER, m=2))
+    case.write(STEER_RATIO, 31)
+    for capture, ratio in STEER_RATIOS:
+        case.write(STEER_RATIO, ratio, at(capture, 30))
+        case.read(STEER_RATIO, at(capture, 31))
+    for capture in range(3, case.captures + 1):
+        case.read(DELAY, at(capture))
+        case.read(STATUS, at(capture))
+        case.read(UPDATE, at(capture))
+        case.read_taps(at(capture), branches=[0], taps=[0, 1, 6, 7])
+    return case
+
+
+def uneven(driver, work):
+    case = Case("uneven", 10, delay=40, seed=22,
+                note="branch gains from -50 dB to +2 dB, m = 5, noise at -49 dBFS, so the four solves of a capture "
+                     "differ in length")
+    standard_tx(case)
+    r = case.reference(driver, work, 2, 0)
+    case.add_harmonic(r, branch_channels(case.rng, [3, 4, 3, 5], UNEVEN_GAINS), case.delay)
+    case.add_background(-55, -49)
+    case.write(DELAY, case.delay)
+    case.write(CTRL, ctrl(ADAPT, m=5))
+    for capture in range(1, case.captures + 1):
+        case.read(UPDATE, at(capture))
+        case.read_taps(at(capture), branches=[0, 3], taps=[3, 4, 5])
+    return case
+
+
 def nco_steer(driver, work):
     case = Case("nco_steer", 12, delay=40, seed=14, note="NCO steering, true harmonic offset from the NCO word")
     programmed = fcw_of(0.02)
@@ -432,11 +483,14 @@ WORKLOAD_CAPTURES = 24
 NCO_OFFSET = 60000
 NCO_STEER_GAIN = 6
 CONVERGE_CHANNEL = single_path(3, 0.75, 30)
+STEER_SECOND = 0.85
+STEER_RATIOS = [(5, 20), (7, 19), (9, 18), (11, 17), (14, 31), (21, 20), (23, 19), (25, 18), (27, 17)]
+UNEVEN_GAINS = [0.054, 0.0077, 0.0033, 1.27]
 
 
 def planned_cases():
-    recipes = [workload, order3, delay_steps, nco_steer, saturation, range_bottom, range_top, cold_start, midwrite,
-               converge]
+    recipes = [workload, order3, delay_steps, steer_ratio, nco_steer, saturation, range_bottom, range_top, cold_start,
+               midwrite, converge, uneven]
     for cycles in range(12):
         for delay in (4, 100):
             recipes.append(lambda driver, work, cycles=cycles, delay=delay: offset(driver, work, cycles, delay))

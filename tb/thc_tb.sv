@@ -166,7 +166,7 @@ module thc_tb;
     case (test_name)
       "workload":     test_workload();
       "order3":       test_stable("order3");
-      "delay_steps":  test_stable("delay_steps");
+      "delay_steps":  test_delay_steps();
       "nco_steer":    test_stable("nco_steer");
       "saturation":   test_saturation();
       "range":        test_range();

@@ -73,6 +73,13 @@
     run_case_stable(name);
   endtask
 
+  // steps up and down, then refusals and steps around the STEER_RATIO bound
+  task automatic test_delay_steps();
+    initial_reset();
+    run_case_stable("delay_steps");
+    run_case_stable("steer_ratio");
+  endtask
+
   // the flagged case with the fewest receive samples
   task automatic pick_short_case(output string name, output bit ok);
     string candidates [$];
@@ -634,6 +641,7 @@
     end
     run_case("cold_start");
     run_case("midwrite");
+    run_case("uneven");
   endtask
 
   // a clear at boundary c discards the solves that would apply at c, c + 1 and c + 2
