@@ -1,0 +1,6 @@
+run,date,commit,stage,cells,area_um2,core_um,utilization_pct,wns_ps,tns_ps,accumulator_wns_ps,hold_ps,overflow,drc,note
+trial-lanes,2026-12-23,3b5be2f+dirty,synthesis,82947,16969.4,,,-246.0,,,,,,"LANES 4/5/6/7/8 gave 74999/77814/82947/87592/92787 cells, 6 is nearest 85000"
+place-1,2026-12-23,c7b2ef6+dirty,placement,87516,13248.1,186.62 x 155.52,64.5,-118.1,-26529.5,49.7,,,,"first real placement, no setup repair"
+place-2,2026-12-23,3ebed96+dirty,placement,,,186.62 x 155.52,64.7,-205.8,-5035.0,65.0,-6.4,,,"setup repair reached +11.6 ps, legalization moved its buffers out of the lane regions"
+place-3,2026-12-23,3ebed96+dirty,placement,,,186.62 x 155.52,,-112.6,-425.6,64.9,-6.4,,,"repair buffers join their region, history registers evicted from the channel that lanes 4 and 5 filled"
+place-4,2026-12-23,b78fc21+dirty,placement,87722,13288.8,186.62 x 155.52,64.4,-22.4,-1657.5,16.4,-6.7,,,"lanes out of the history channel, strips for the macro interface registers"

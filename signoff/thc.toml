@@ -1,0 +1,61 @@
+include = "signoff/thc.limits.toml"
+design = "design.json"
+# about 85,000 cells and 15 macros, flat
+patience = 4
+
+[files]
+synth = "build/thc/synth.v"
+def = "build/thc/final.def"
+gds = "build/thc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through a three-stage synchronizer into clk (u_rst_core) and a two-stage one into hclk (u_rst_core_h)"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_rst_fabric.stage"]
+modes = ["func"]
+reason = "the fabric reset is synchronous to hclk and reaches the clk end of the handshake only through the three-stage synchronizer u_rst_fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bus_req", "u_adaptation.u_registers.bus_ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a thc_sync (three stages into clk, two into hclk)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bus_write", "u_ahb.bus_addr", "u_ahb.bus_wdata"]
+to = ["u_adaptation.u_registers.write", "u_adaptation.u_registers.addr", "u_adaptation.u_registers.wdata"]
+reason = "transfer words held while the request is high, loaded in clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adaptation.u_registers.bus_rdata", "u_adaptation.u_registers.bus_err"]
+to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp"]
+reason = "read data and error held while the acknowledge is high, loaded in hclk under the synchronized acknowledge"
