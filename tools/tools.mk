@@ -1,0 +1,57 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+export POST_REPAIR_TCL = tools/hooks/post_repair.tcl
+
+# synthesis
+$(BUILD)/synth.v: $(RTL) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)
+	$(GATESYN) --run-record $(BUILD)/synth.run.json tools/synth.tcl $(BUILD) $(TOP) constraints/func.sdc $(RTL) \
+	    > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(BUILD)/synth.log
+
+# layout stages
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null
+
+$(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/scan.log flow/scan.tcl > /dev/null
+
+$(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/setup.tcl flow/pdn.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/pdn.log flow/pdn.tcl > /dev/null
+
+$(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/place.tcl $(POST_REPAIR_TCL)
+	$(LAYPNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null
+	grep -h "^timing:" $(BUILD)/place.log
+
+# equivalence of the last netlist with the RTL
+equivalence: $(BUILD)/placed.odb
+	$(PYTHON) tools/eqcheck_job.py --build $(BUILD) --top $(TOP) --design $(DESIGN_JSON) --netlist $(BUILD)/placed.v $(RTL)
+	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
+
+# simulation, for the bench targets
+POPPY_SIM = $(POPPY) sim --seed $(SEED)
+SEED ?= 1
+
+.PHONY: equivalence
+
+# four-state runs of the testbench
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
+
+$(BUILD)/sim/files.f: $(DESIGN_JSON)
+	mkdir -p $(BUILD)/sim
+	printf '%s\n' $(BENCH_FILES) > $@
+
+sim: $(BUILD)/sim/files.f
+	for run in $(BENCH_RUNS); do \
+	    $(POPPY_SIM) -f $< --top thc_tb +test=$$run +period_ns=0.678168 > $(BUILD)/sim/$$run.log 2>&1; \
+	    tail -1 $(BUILD)/sim/$$run.log | grep -q "^BENCH PASS" || { echo "$$run failed, see $(BUILD)/sim/$$run.log"; exit 1; }; \
+	    echo "$$run: BENCH PASS"; \
+	done
+
+.PHONY: sim
