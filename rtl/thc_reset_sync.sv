@@ -10,15 +10,19 @@ module thc_reset_sync #(
   logic [STAGES-1:0] stage;
 
   // asynchronous assert, release through the stages
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
+  // test mode keeps the stages clear and hands the pin straight to the synchronous resets; the pin joins through an AND
+  // with test_mode, so case analysis cuts it off in functional mode
+  logic stage_clear_n;
+  assign stage_clear_n = arst_n | test_mode;
+
+  always_ff @(posedge clk or negedge stage_clear_n) begin
+    if (!stage_clear_n) begin
       stage <= '1;
     end else begin
       stage <= {stage[STAGES-2:0], 1'b0};
     end
   end
 
-  // test mode hands the pin straight to the synchronous resets
-  assign rst = test_mode ? !arst_n : stage[STAGES-1];
+  assign rst = stage[STAGES-1] | (test_mode & !arst_n);
 
 endmodule
