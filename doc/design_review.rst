@@ -7,7 +7,8 @@ the floorplan, timing budgets across boundaries and corners, the clock and power
 finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Findings
 R14 to R17 came from a second review of the adaptation and bus rules and were fixed before the RTL was written.
 
-A finding is closed when the test or run named in its row passes. The README lists which ones pass at the current commit.
+A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
+test or run named in its row passes. The README lists which ones pass at the current commit.
 
 .. table:: Findings
 
@@ -30,11 +31,11 @@ A finding is closed when the test or run named in its row passes. The README lis
    R4     Registers behind a clock gate whose enable  high      The clock gate wrapper ORs its domain's reset into    bench run ``reset_core``
           is low during reset keep taps, D and the              the enable.
           NCO word through a core reset.
-   R5     Two-high macro columns make an 84 um band;  high      Lanes go into the channels between macro columns,     floorplan check and placement run record
+   R5     Two-high macro columns make an 84 um band;  high      Lanes go into the channels between macro columns,     placement runs place-1 to place-4
           lanes and the correlation macro then                  and every region's height follows from its cell
           exceed a 147 um core before the branches              area at no more than 70% local density.
           and the AHB get rows.
-   R6     M5 straps 10.8 um apart per net can miss    high      M5 straps 5.4 um apart per net over the macro band,   grid check in the floorplan stage
+   R6     M5 straps 10.8 um apart per net can miss    high      M5 straps 5.4 um apart per net over the macro band,   strap check of the power grid stage
           a macro's 8.26 um M4 bars, and one strap              and a floorplan check that every macro's bars cross
           gives about 4% drop.                                  two straps of each net.
    R7     Replay with R scaled by 1 - lambda is       medium    The first writeback after reset or a clear stores     model check ``r7``; bench run ``converge``
@@ -51,17 +52,17 @@ A finding is closed when the test or run named in its row passes. The README lis
    R10    Steering with D = 0 and the peak at tap 0   medium    A step that would leave 0 to 1,023 is not made, and   bench run ``range`` (cases ``range`` and
           wraps D to 1,023, and nothing brings it               ``STATUS.RANGE`` records it.                          ``range_top``)
           back.
-   R11    The loop budget of 658 ps left out the 5%   medium    600 ps before derate for clock-to-output, add and     placement run record (``accumulator`` path
+   R11    The loop budget of 658 ps left out the 5%   medium    600 ps before derate for clock-to-output, add and     placement run place-4 (``accumulator`` path
           late derate and the scan flip-flop's                  select.                                               group at SS with derates)
           setup; a lane can miss by 30 ps.
    R12    A tree that meets 60 ps of skew can clock   medium    Port registers are clocked from leaves at one depth,  waits for routing: sign-off timing
           port registers 44 ps from their mean,                 ungated, within 25 ps of their mean at SS and FF.     (port_skew_ns) and the skew script per corner
           beyond the 34 ps that sign-off allows.
-   R13    The core was sized before the scan swap,    medium    The core is sized from the area after the swap.       floorplan check (utilization before and
-          which adds about 1,020 um2 and raises                                                                       after the swap)
+   R13    The core was sized before the scan swap,    medium    The core is sized from the area after the swap.       floorplan stage log (area before and after
+          which adds about 1,020 um2 and raises                                                                       the swap) and floorplan check
           utilization from 63% to 67%.
-   R14    With no harmonic present the tap energy is  medium    D steps only when the edge tap's energy is above      bench run ``delay_steps``; model check
-          flat, its maximum lands on tap 0 or 7 by              ``STEER_MIN`` and above ``STEER_RATIO`` quarters of   ``steer``
+   R14    With no harmonic present the tap energy is  medium    D steps only when the edge tap's energy is above      bench run ``delay_steps`` (cases
+          flat, its maximum lands on tap 0 or 7 by              ``STEER_MIN`` and above ``STEER_RATIO`` quarters of   ``delay_steps`` and ``steer_ratio``)
           chance, and steering walks D.                         the mean, and never on a tie.
    R15    After a steering step, the pass in flight   medium    A step clears the correlation state and the step log  bench run ``delay_steps``
           and the logged steps use the old indexing,            and discards the captures begun before it. The next

@@ -4,3 +4,4 @@ place-1,2026-12-23,c7b2ef6+dirty,placement,87516,13248.1,186.62 x 155.52,64.5,-1
 place-2,2026-12-23,3ebed96+dirty,placement,,,186.62 x 155.52,64.7,-205.8,-5035.0,65.0,-6.4,,,"setup repair reached +11.6 ps, legalization moved its buffers out of the lane regions"
 place-3,2026-12-23,3ebed96+dirty,placement,,,186.62 x 155.52,,-112.6,-425.6,64.9,-6.4,,,"repair buffers join their region, history registers evicted from the channel that lanes 4 and 5 filled"
 place-4,2026-12-23,b78fc21+dirty,placement,87722,13288.8,186.62 x 155.52,64.4,-22.4,-1657.5,16.4,-6.7,,,"lanes out of the history channel, strips for the macro interface registers"
+place-5,2026-12-23,8681d6e,placement,87738,13364.7,186.62 x 155.52,64.7,10.4,0.0,80.4,-6.1,,,"reset synchronizer bypass rewritten so that rst_n no longer reaches the synchronous resets"
