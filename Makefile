@@ -37,6 +37,13 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/picture.tcl
 
+# the small picture of the README, made from the placed design
+doc/images/thc_placed.png: $(BUILD)/placed.odb scripts/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 RESULTS_DIR=$(BUILD) openroad -no_init -no_splash -gui -exit scripts/picture.tcl
+	cp $(BUILD)/placed.png $@
+	rm $(BUILD)/placed.png
+
 validate:
 	signoff validate signoff/thc.toml
 
