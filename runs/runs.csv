@@ -5,3 +5,7 @@ place-2,2026-12-23,3ebed96+dirty,placement,,,186.62 x 155.52,64.7,-205.8,-5035.0
 place-3,2026-12-23,3ebed96+dirty,placement,,,186.62 x 155.52,,-112.6,-425.6,64.9,-6.4,,,"repair buffers join their region, history registers evicted from the channel that lanes 4 and 5 filled"
 place-4,2026-12-23,b78fc21+dirty,placement,87722,13288.8,186.62 x 155.52,64.4,-22.4,-1657.5,16.4,-6.7,,,"lanes out of the history channel, strips for the macro interface registers"
 place-5,2026-12-23,8681d6e,placement,87738,13364.7,186.62 x 155.52,64.7,10.4,0.0,80.4,-6.1,,,"reset synchronizer bypass rewritten so that rst_n no longer reaches the synchronous resets"
+cts-1,2026-12-23,435900f+dirty,clock tree,,,186.62 x 155.52,,-155.4,-141410.5,,5.4,,,"setup repair after the tree also worked on the reset input paths, which no logic can close, and left the clk group at -155 ps"
+cts-2,2026-12-23,435900f+dirty,clock tree,,19285,186.62 x 155.52,66,10.8,0.0,50.4,5.4,,,"reset inputs cut for the repair session only; path delay group -255.2 ps and asynchronous -77.7 ps from rst_n and hresetn remain"
+route-1,2026-12-23,435900f+dirty,detailed route,,,186.62 x 155.52,,7.9,0.0,,5.9,43,9,"layer adjustments 0.4/0.3/0.15, overflow 42 on M6 under the macro band; 9 router violations where stacked srams abut"
+route-2,2026-12-23,435900f+dirty,detailed route,98405,,186.62 x 155.52,,-7.2,-7.2,43.4,5.9,0,9,"M6 adjustment 0.05, no overflow; the same 9 violations at the sram abutments; setup at global route, no extraction"

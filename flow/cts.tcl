@@ -1,0 +1,78 @@
+set start_db stitched
+source flow/setup.tcl
+source flow/regions.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# sram clock pins off the tree
+# the tree builder gives macros a tree of their own that runs well ahead of the registers, so their pins wait until the
+# register tree stands and then join its leaves
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} { error "[$inst getName] clk is not on clk" }
+    $pin disconnect
+    lappend sram_pins $pin
+}
+
+# clock tree
+# clock wires are estimated as M5, where the platform default is nearly three times its resistance
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 40
+
+# srams on the register tree
+# each macro takes the leaf net of the nearest register that a tree buffer drives
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend leaves [list [$box xCenter] [$box yCenter] $net]
+}
+foreach pin $sram_pins {
+    lassign [$pin getAvgXY] found x y
+    set best {}
+    foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    $pin connect [lindex $best 1]
+    puts "cts: [[$pin getInst] getName] clk on [[lindex $best 1] getName]"
+}
+
+# timing with the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+
+# setup repair
+# after the tree, the reset inputs carry the mean clock latency in their input delay while their max_delay ignores the
+# capture latency, so they miss by about the insertion delay whatever the logic does. They are cut for this session
+# only, because repair otherwise spends itself on them and leaves the clk group worse.
+set_false_path -setup -from [get_ports {rst_n hresetn}]
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+puts "cts: [join_lane_regions $block] repair cells joined a region"
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -scenes slow -format full > $results/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast -format full > $results/cts_hold.rpt
+foreach scene {slow fast} {
+    puts [format "timing: %-5s setup worst %8.1f ps  tns %10.1f ps  hold worst %8.1f ps  tns %10.1f ps" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+report_design_area
+
+write_db $results/cts.odb
+write_def $results/cts.def
