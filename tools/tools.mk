@@ -28,9 +28,23 @@ $(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/place.tcl $(POST_REPAI
 	$(LAYPNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/place.log
 
+$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/setup.tcl flow/regions.tcl flow/stitch.tcl $(POST_REPAIR_TCL)
+	$(LAYPNR_RUN) -log $(BUILD)/stitch.log flow/stitch.tcl > /dev/null
+	grep -h "^stitch: chain" $(BUILD)/stitch.log
+
+$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/setup.tcl flow/regions.tcl flow/cts.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null
+	grep -h "^timing:" $(BUILD)/cts.log
+
+$(BUILD)/final.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/route.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { grep -h "^timing:\|^route:" $(BUILD)/route.log; exit 1; }
+	grep -h "^timing:" $(BUILD)/route.log
+
 # equivalence of the last netlist with the RTL
+EQUIVALENCE_BUDGET ?= 900
 equivalence: $(BUILD)/placed.odb
-	$(PYTHON) tools/eqcheck_job.py --build $(BUILD) --top $(TOP) --design $(DESIGN_JSON) --netlist $(BUILD)/placed.v $(RTL)
+	$(PYTHON) tools/eqcheck_job.py --build $(BUILD) --top $(TOP) --design $(DESIGN_JSON) --netlist $(BUILD)/placed.v \
+	    --budget $(EQUIVALENCE_BUDGET) $(RTL)
 	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
 
 # simulation, for the bench targets
