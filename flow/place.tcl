@@ -17,24 +17,8 @@ if {[info exists ::env(POST_REPAIR_TCL)]} { source $::env(POST_REPAIR_TCL) }
 repair_timing -setup
 
 # region members
-# buffers that the repairs put inside a lane region join its group, because the legalizer moves a cell of no group out of every region
-set region_boxes {}
-foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} continue
-    foreach box [$region getBoundaries] { lappend region_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-}
-set joined 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach entry $region_boxes {
-        lassign $entry group x1 y1 x2 y2
-        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { $group addInst $inst; incr joined; break }
-    }
-}
+source flow/regions.tcl
+set joined [join_lane_regions $block]
 puts "placement: $joined repair cells joined a region"
 
 # legal placement
