@@ -24,7 +24,7 @@ $(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl
 $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/setup.tcl flow/pdn.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/pdn.log flow/pdn.tcl > /dev/null
 
-$(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/place.tcl $(POST_REPAIR_TCL)
+$(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/regions.tcl flow/place.tcl $(POST_REPAIR_TCL)
 	$(LAYPNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/place.log
 
