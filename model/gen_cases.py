@@ -247,8 +247,13 @@ def workload(driver, work, captures=None, m=3):
 
 
 def order3(driver, work):
-    case = Case("order3", 10, delay=30, seed=12, note="order 3, transmit at -10 dBFS")
+    case = Case("order3", 10, delay=30, seed=12,
+                note="order 3, transmit at -10 dBFS, with a burst at -1 dBFS in capture 7 that saturates the cube")
     standard_tx(case, -10)
+    burst = slice((at(7, 40) - case.delay) // 2, (at(7, 140) - case.delay) // 2)
+    case.tx[burst] *= 10 ** (ORDER3_BURST_DB / 20)
+    # the reference must be made from the words that are driven, and the burst clips
+    case.tx[:] = quantize(case.tx)
     r = case.reference(driver, work, 3, 0)
     case.add_harmonic(r, branch_channels(case.rng, [3, 3, 4, 2], [0.9, 0.7, 0.8, 0.6]), case.delay)
     case.add_background(-45, -60)
@@ -486,6 +491,7 @@ CONVERGE_CHANNEL = single_path(3, 0.75, 30)
 STEER_SECOND = 0.85
 STEER_RATIOS = [(5, 20), (7, 19), (9, 18), (11, 17), (14, 31), (21, 20), (23, 19), (25, 18), (27, 17)]
 UNEVEN_GAINS = [0.054, 0.0077, 0.0033, 1.27]
+ORDER3_BURST_DB = 9
 
 
 def planned_cases():

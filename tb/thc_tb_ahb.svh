@@ -240,8 +240,8 @@
   endtask
 
   // bench actions that run between case operations
-  typedef enum int {ACTION_READ_UPDATE, ACTION_FABRIC_SHORT, ACTION_FABRIC_LONG, ACTION_STABLE_FIRST,
-                    ACTION_STABLE_SECOND} action_t;
+  typedef enum int {ACTION_READ_UPDATE, ACTION_FABRIC_SHORT, ACTION_FABRIC_LONG, ACTION_FABRIC_CUT,
+                    ACTION_STABLE_FIRST, ACTION_STABLE_SECOND} action_t;
   localparam int STABLE_COUNT = 6;
   localparam logic [11:0] STABLE_ADDR [STABLE_COUNT] = '{REG_STATUS, REG_DELAY, REG_NCO_FCW, REG_UPDATE, REG_TAP,
                                                          REG_TAP + 12'h1c};
@@ -268,6 +268,7 @@
           bus_check(STABLE_ADDR[k], stable_value[k], $sformatf("read late in the capture of sample %0d", rx_driven));
       ACTION_FABRIC_SHORT: fabric_reset_check(1);
       ACTION_FABRIC_LONG: fabric_reset_check(6);
+      ACTION_FABRIC_CUT: fabric_cut_checks();
       default: ;
     endcase
   endtask

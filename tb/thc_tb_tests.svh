@@ -417,6 +417,66 @@
     note($sformatf("fabric reset of %0d cycles at sample %0d", edges, rx_driven));
   endtask
 
+  // a fabric reset from the falling edge after the first data-phase edge, where the request is launched at the
+  // earliest, reaches the core end before the request can have passed the three clk stages, so that write is lost
+  localparam int FABRIC_CUT_CYCLES = 10;
+  localparam int FABRIC_CUT_LOST = 2;
+
+  task automatic fabric_cut_checks();
+    bit [31:0] original;
+    bit [31:0] expected;
+    bit [31:0] cut_value;
+    bit [31:0] next_value;
+    bit must_lose;
+    string what;
+    bus_read(REG_STEER_MIN, original, RESP_OKAY, "STEER_MIN before the cut writes");
+    expected = original;
+    if (hclk_period / 2.0 >= 3.0 * clk_period)
+      note("clk period too long for the lost-write check of a cut transfer, only the clean access is checked");
+    for (int cut = 0; cut < FABRIC_CUT_CYCLES; cut++) begin
+      cut_value = expected ^ (32'h00010001 << cut);
+      next_value = expected ^ (32'h01000100 << (cut % 8));
+      must_lose = cut <= FABRIC_CUT_LOST && hclk_period / 2.0 < 3.0 * clk_period;
+      what = $sformatf("fabric reset at falling edge %0d of a write", cut);
+
+      xq.delete();
+      xq.push_back(make_xfer(1'b1, REG_STEER_MIN, cut_value));
+      @(negedge hclk);
+      ahb_lenient = 1'b1;
+      fork
+        bus_go(1'b0);
+        begin
+          repeat (cut) @(negedge hclk);
+          hresetn = 1'b0;
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+      ahb_lenient = 1'b0;
+
+      // read, write and read back from the first cycle after the release
+      xq.delete();
+      xq.push_back(make_xfer(1'b0, REG_STEER_MIN, 32'h0));
+      xq.push_back(make_xfer(1'b1, REG_STEER_MIN, next_value));
+      xq.push_back(make_xfer(1'b0, REG_STEER_MIN, 32'h0));
+      bus_go(1'b1);
+      if (!resp_ok(xq[0], RESP_OKAY))
+        fail($sformatf("%s: first read after the release got %s", what, resp_name(xq[0])));
+      else if (must_lose && xq[0].rdata !== expected)
+        fail($sformatf("%s: STEER_MIN reads 0x%08h, so the cut write of 0x%08h landed", what, xq[0].rdata, cut_value));
+      else if (xq[0].rdata !== expected && xq[0].rdata !== cut_value)
+        fail($sformatf("%s: STEER_MIN reads 0x%08h, neither 0x%08h nor the cut write 0x%08h", what, xq[0].rdata,
+                       expected, cut_value));
+      check_result(1, RESP_OKAY, 0, $sformatf("%s, then a write", what));
+      check_result(2, RESP_OKAY, next_value, $sformatf("%s, then a write and read-back", what));
+      expected = next_value;
+    end
+
+    bus_write(REG_STEER_MIN, original, RESP_OKAY, "STEER_MIN restored after the cut writes");
+    bus_check(REG_STEER_MIN, original, "STEER_MIN restored after the cut writes");
+    note($sformatf("%0d cut writes done at sample %0d", FABRIC_CUT_CYCLES, rx_driven));
+  endtask
+
   task automatic test_reset_fabric();
     bit ok;
     string name;
@@ -431,6 +491,8 @@
     end
     action_at.push_back(2 * 256 + 60);
     action_code.push_back(ACTION_FABRIC_SHORT);
+    action_at.push_back(3 * 256 + 30);
+    action_code.push_back(ACTION_FABRIC_CUT);
     action_at.push_back(4 * 256 + 60);
     action_code.push_back(ACTION_FABRIC_LONG);
     case_reset(n_rx);
