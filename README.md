@@ -49,7 +49,7 @@ Open, with their rows in `signoff/pending`:
   route-1) stitched 17 chains, built a tree with about 640 ps of insertion at SS against the 380 ps target, reached global
   routing without overflow, and left 9 router violations where the stacked SRAMs abut on M4. After the tree, the maximum
   delay bounds on `rst_n` and `hresetn` lose the capturing clock's latency and need a new constraint.
-- The mutant check with a second draw (`--seed 2`) catches 27 of 30 and 19 of 20; its four survivors change nothing at the ports, as tb/README.rst explains.
+- The mutant check with a second draw (`--seed 2`) catches 27 of 30 and 19 of 20; its four survivors (a lane add while idle, the history wrap flag, the correlation set bit, a decimator reset) were judged to change nothing at the ports under the interface rules.
 - Coverage is not yet judged; it is held from RTL freeze on.
 
 ## Building and testing
