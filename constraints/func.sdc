@@ -48,7 +48,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 270 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only reaches the reset synchronizers, so recovery is bounded to one clk period and removal is left to the synchronizer
-set_max_delay -ignore_clock_latency 678 -from [get_ports rst_n]
+# the input delay counts from the mean clock arrival, which the bound ignores, so the bound adds that arrival back
+# the flow loads two corners, and there the slow one's arrival binds the bound
+if {[catch {mean_clock_arrival clk} core_arrival]} { set core_arrival [mean_clock_arrival clk slow] }
+set_max_delay -ignore_clock_latency [expr {678 + $core_arrival}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ahb-lite slave on hclk
@@ -62,7 +65,8 @@ set_output_delay {*}$fabric -max 2000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # hresetn also releases the fabric reset synchronizer on clk, which is asynchronous to it, so that path gets its 2000 ps budget plus one clk period and no removal check
-set_max_delay -ignore_clock_latency 2678 -from [get_ports hresetn] -to [get_clocks clk]
+if {[catch {mean_clock_arrival hclk} fabric_arrival]} { set fabric_arrival [mean_clock_arrival hclk slow] }
+set_max_delay -ignore_clock_latency [expr {2678 + $fabric_arrival}] -from [get_ports hresetn] -to [get_clocks clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # clk and hclk crossings
