@@ -22,7 +22,24 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 route: $(BUILD)/final.odb
+
+# gds merge of the routed layout with the cells' layouts; the srams have no layout and stay empty
+KLAYOUT ?= klayout
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BUILD) --lef-files $(CELL_LEFS)
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	grep "ERROR" $(BUILD)/gds.log && exit 1 || true
 
 early: $(BUILD)/placed.odb
 	signoff run signoff/thc.toml --early $(BUILD)/placed.def
@@ -84,4 +101,4 @@ ci: test
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all synth floorplan scan pdn place stitch cts route clock-report early check-floorplan check-floorplan-bad picture validate model bench mutants test ci clean
+.PHONY: all synth floorplan scan pdn place stitch cts grt route gds clock-report early check-floorplan check-floorplan-bad picture validate model bench mutants test ci clean

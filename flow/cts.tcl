@@ -48,16 +48,13 @@ foreach pin $sram_pins {
 }
 
 # timing with the tree
+# the sdc is read again once the tree has parasitics, because the port budgets and reset bounds count from its arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 report_clock_skew
 
-# setup repair
-# after the tree, the reset inputs carry the mean clock latency in their input delay while their max_delay ignores the
-# capture latency, so they miss by about the insertion delay whatever the logic does. They are cut for this session
-# only, because repair otherwise spends itself on them and leaves the clk group worse.
-set_false_path -setup -from [get_ports {rst_n hresetn}]
+# repair
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 puts "cts: [join_lane_regions $block] repair cells joined a region"

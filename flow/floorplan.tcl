@@ -85,7 +85,9 @@ set strip 2.0
 set largest [tcl::mathfunc::max {*}[dict values $lane_area]]
 set lane_channel [expr {ceil((2 * $largest / 0.7 / (2 * $ram_height) + 2 * ($halo + $strip)) / 0.216) * 0.216}]
 set history_channel [expr {ceil(20.0 / 0.216) * 0.216}]
-set band_bottom [expr {$core_y2 - 2 * $ram_height}]
+# stacked macros keep a gap, because wires to the top pin of the lower one broke M4 spacing to the upper one where they abutted
+set stack_gap 2.16
+set band_bottom [expr {$core_y2 - 2 * $ram_height - $stack_gap}]
 set band_width [expr {7 * $ram_width + 3 * $lane_channel + $history_channel}]
 if {$band_width > $core_width} { error [format "macro band %.2f um wide in a core of %.2f um" $band_width $core_width] }
 
@@ -106,7 +108,9 @@ foreach column $columns {
     lassign $column pattern upper lower orient west
     set x [expr {$x - $ram_width}]
     place_macro -macro_name [macro_named $pattern $lower] -location [list $x $band_bottom] -orientation $orient -exact
-    place_macro -macro_name [macro_named $pattern $upper] -location [list $x [expr {$band_bottom + $ram_height}]] -orientation $orient -exact
+    place_macro -macro_name [macro_named $pattern $upper] -location [list $x [expr {$core_y2 - $ram_height}]] -orientation $orient -exact
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round(($band_bottom + $ram_height) * $dbu)}] \
+        [expr {round(($x + $ram_width) * $dbu)}] [expr {round(($core_y2 - $ram_height) * $dbu)}]
     if {$west eq "history"} {
         set history_x [list [expr {$x - $history_channel}] $x]
         set x [expr {$x - $history_channel}]

@@ -17,42 +17,29 @@ set_global_routing_layer_adjustment M7 0.15
 global_route -congestion_report_file $results/congestion.rpt -verbose
 
 # repair on global routes
-# the reset inputs are cut for the repair alone, for the reason given in the clock tree stage
 estimate_parasitics -global_routing
-set_false_path -setup -from [get_ports {rst_n hresetn}]
+read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
-puts "route: [join_lane_regions $block] repair cells joined a region"
+puts "grt: [join_lane_regions $block] repair cells joined a region"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 # antennas
+# the kit's technology file has no antenna rules, so this check stands for the stage and finds nothing to repair
 check_antennas
 
 # timing at global route
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full > $results/grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -scenes fast -format full > $results/grt_hold.rpt
-set setup [worst_slack -max -scene slow]
 foreach scene {slow fast} {
-    puts [format "timing: %-5s setup worst %8.1f ps  tns %10.1f ps  hold worst %8.1f ps  tns %10.1f ps, reset inputs cut" \
-        $scene [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    puts [format "timing: %-5s setup worst %8.1f ps  tns %10.1f ps  hold worst %8.1f ps  tns %10.1f ps" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
+report_design_area
+
 write_db $results/grt.odb
-write_def $results/grt.def
-
-# detailed route only from a clean global route that is close to setup
-if {$setup < -20.0} {
-    puts "route: setup at global route is $setup ps, so detailed routing is not run"
-    exit 1
-}
-detailed_route -output_drc $results/route_drc.rpt -droute_time_limit 2400
-check_antennas
-
-# the final database and DEF come before extraction, which drops the patches of the router
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
