@@ -36,9 +36,13 @@ $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/setup.tcl flow/regions.tcl flow/cts
 	$(LAYPNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/cts.log
 
-$(BUILD)/final.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/route.tcl
+$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/grt.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/grt.log flow/grt.tcl > /dev/null
+	grep -h "^timing:" $(BUILD)/grt.log
+
+$(BUILD)/final.odb: $(BUILD)/grt.odb flow/setup.tcl flow/route.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { grep -h "^timing:\|^route:" $(BUILD)/route.log; exit 1; }
-	grep -h "^timing:" $(BUILD)/route.log
+	grep -h "^timing:\|^route:" $(BUILD)/route.log
 
 # equivalence of the last netlist with the RTL
 EQUIVALENCE_BUDGET ?= 900
