@@ -55,6 +55,7 @@
     "top": "thc_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.v",
+      "tb/models/AND2x2_ASAP7_75t_L.v",
       "tb/models/fakeram7_256x32.v",
       "tb/models/fakeram7_128x64.v",
       "tb/thc_tb.sv"

@@ -10,8 +10,7 @@ module thc_reset_sync #(
   logic [STAGES-1:0] stage;
 
   // asynchronous assert, release through the stages
-  // test mode keeps the stages clear and hands the pin straight to the synchronous resets; the pin joins through an AND
-  // with test_mode, so case analysis cuts it off in functional mode
+  // test mode keeps the stages clear and hands the pin straight to the synchronous resets
   logic stage_clear_n;
   assign stage_clear_n = arst_n | test_mode;
 
@@ -23,6 +22,16 @@ module thc_reset_sync #(
     end
   end
 
-  assign rst = stage[STAGES-1] | (test_mode & !arst_n);
+  // the bypass is a kit cell that synthesis keeps, so that case analysis on test_mode cuts the pin off from the logic it
+  // resets; merged into larger gates, it left the pin timed and traced into every synchronous reset in functional mode
+  logic bypass;
+
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (test_mode),
+    .B (!arst_n),
+    .Y (bypass)
+  );
+
+  assign rst = stage[STAGES-1] | bypass;
 
 endmodule
