@@ -129,6 +129,7 @@ module thc_tb;
 
   `include "tb/thc_tb_stream.svh"
   `include "tb/thc_tb_ahb.svh"
+  `include "tb/thc_tb_reference.svh"
   `include "tb/thc_tb_tests.svh"
 
   // watchdog

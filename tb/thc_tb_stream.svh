@@ -321,6 +321,7 @@
   int case_compared = 0;
   int bypass_unchecked = 0;
   int reset_generation = 0;
+  logic [127:0] seen_out [0:MAX_RX-1];
 
   task automatic report_mismatch(input int b, input expect_t item, input logic [31:0] got);
     case_mismatches++;
@@ -338,6 +339,8 @@
     if (latency != 4)
       fail($sformatf("%s sample %0d branch %0d: rx%0d_out_valid %0d cycles after the sampling edge, not 4", stream_label,
                      item.index, b, b, latency));
+    if (item.index >= 0 && item.index < MAX_RX)
+      seen_out[item.index][32 * b +: 32] = got;
     case (item.kind)
       KIND_EXACT: begin
         case_compared++;

@@ -150,8 +150,90 @@
     $display("FIGURE rx_latency_cycles %0d", worst_latency);
   endtask
 
-  // saturation case, then full-scale traffic in bypass
+  // constant transmit word with D = 0, so that the bench can form the reference itself
+  task automatic tone_setup(input string name, input logic [31:0] transmit, input bit order3, input logic [31:0] fcw,
+                            input int captures);
+    int apply_cycle;
+    int first_rotating;
+    case_name = name;
+    n_rx = 256 * captures;
+    n_tx = n_rx / 2 + 8;
+    tx_start = 32;
+    tx_period = 24;
+    rx_start = 182;
+    rx_period = 12;
+    check_from = n_rx;
+    for (int t = 0; t < n_tx; t++)
+      case_tx[t] = transmit;
+
+    // the word written in capture 0 applies to the first transmit sample taken after the apply edge of boundary 1
+    apply_cycle = rx_start + 255 * rx_period + 1;
+    first_rotating = (apply_cycle - tx_start) / tx_period + 1;
+    make_tone_reference(transmit, order3, fcw, first_rotating, n_rx);
+  endtask
+
+  // every output is checked against the taps read in its capture
+  task automatic tone_run(input logic [31:0] ctrl, input logic [31:0] fcw, input int captures,
+                          output logic [31:0] taps [4][8]);
+    logic [31:0] want;
+    logic [31:0] got;
+    bit [31:0] data;
+    bit nonzero;
+    int mismatches;
+    for (int n = 0; n < n_rx; n++)
+      seen_out[n] = 'x;
+    case_reset(n_rx);
+    repeat (4) @(posedge hclk);
+    if (fcw != 0)
+      bus_write(REG_NCO_FCW, fcw, RESP_OKAY, $sformatf("case %s: NCO_FCW", case_name));
+    bus_write(REG_CTRL, ctrl, RESP_OKAY, $sformatf("case %s: CTRL", case_name));
+    ctrl_shadow = ctrl;
+    if (rx_driven > 200)
+      fail($sformatf("case %s: configuration written late, at sample %0d", case_name, rx_driven));
+
+    mismatches = 0;
+    for (int c = 0; c < captures; c++) begin
+      while (rx_driven < 256 * c + 30)
+        @(negedge hclk);
+      nonzero = 1'b0;
+      for (int i = 0; i < 32; i++) begin
+        bus_read(REG_TAP + 12'(4 * i), data, RESP_OKAY, $sformatf("case %s: TAP", case_name));
+        taps[i / 8][i % 8] = data;
+        nonzero |= data != 0;
+      end
+      if (rx_driven >= 256 * c + 254)
+        fail($sformatf("case %s: tap reads of capture %0d ran into the boundary", case_name, c));
+      if (nonzero && 256 * c - 7 < SETTLED_REFERENCE)
+        fail($sformatf("case %s: taps nonzero in capture %0d", case_name, c));
+
+      if (c + 1 < captures)
+        while (rx_driven < 256 * (c + 1) + 1)
+          @(posedge clk);
+      else begin
+        while (rx_index < n_rx)
+          @(posedge clk);
+        drain_outputs();
+      end
+
+      for (int n = 256 * c; n < 256 * (c + 1); n++)
+        for (int b = 0; b < 4; b++) begin
+          want = tone_residual(case_rx[n][32 * b +: 32], taps[b], n);
+          got = seen_out[n][32 * b +: 32];
+          if (got !== want) begin
+            mismatches++;
+            fail($sformatf("case %s sample %0d branch %0d: expected (%0d, %0d), got (%0d, %0d)", case_name, n, b,
+                           part_re(want), part_im(want), $signed(got[15:0]), $signed(got[31:16])));
+          end
+        end
+    end
+    note($sformatf("case %s: %0d samples checked on each branch, %0d mismatches", case_name, n_rx, mismatches));
+  endtask
+
+  // saturation case, then full-scale traffic in bypass, then two references that saturate the adaptation
   task automatic test_saturation();
+    logic [31:0] taps [4][8];
+    logic [31:0] line;
+    logic [31:0] want;
     initial_reset();
     run_case("saturation");
     bus_write(REG_CTRL, ctrl_shadow | 32'h1, RESP_OKAY, "BYPASS set after saturation");
@@ -159,6 +241,50 @@
     wait_samples(300);
     stream_mode = STREAM_IDLE;
     drain_outputs();
+
+    // constant reference (128, 0) against receive words of 12,000, a gain of about 94 that no tap can reach;
+    // every entry of R is equal, so ties send every step to tap 0 of the branch, which saturates
+    tone_setup("constant reference", 32'h0000_0800, 1'b0, 32'd0, 8);
+    for (int n = 0; n < n_rx; n++)
+      case_rx[n] = {pack_word(0, -12000), pack_word(0, 12000), pack_word(-12000, 0), pack_word(12000, 0)};
+    tone_run(32'h0000_0402, 32'd0, 8, taps);
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 8; k++) begin
+        want = '0;
+        if (k == 0)
+          case (b)
+            0: want = pack_word(32767, 0);
+            1: want = pack_word(-32768, 0);
+            2: want = pack_word(0, 32767);
+            default: want = pack_word(0, -32768);
+          endcase
+        if (taps[b][k] !== want)
+          fail($sformatf("case %s: tap %0d of branch %0d reads 0x%08h, expected 0x%08h", case_name, k, b, taps[b][k],
+                         want));
+      end
+
+    // a full-scale reference turning by 0.79 rad a sample saturates R in both directions at LAMBDA_M = 7, and its
+    // frequency word reaches every sine table entry within 120 transmit samples
+    tone_setup("turning reference", 32'h5c00_5c00, 1'b0, 32'h1012_3457, 12);
+    for (int n = 0; n < n_rx; n++) begin
+      case_rx[n][31:0] = tone_sample(n);
+      line = tone_sample(n - 2);
+      case_rx[n][63:32] = pack_word(-round_shift(part_im(line), 1), round_shift(part_re(line), 1));
+      case_rx[n][95:64] = '0;
+      line = tone_sample(n - 5);
+      case_rx[n][127:96] = pack_word(saturate(-part_re(line), 16), saturate(-part_im(line), 16));
+    end
+    tone_run(32'h0000_0702, 32'h1012_3457, 12, taps);
+    for (int b = 0; b < 4; b++) begin
+      int nonzero;
+      nonzero = 0;
+      for (int k = 0; k < 8; k++)
+        nonzero += taps[b][k] != 0;
+      if (b == 2 && nonzero != 0)
+        fail($sformatf("case %s: branch 2 has %0d nonzero taps with zero input", case_name, nonzero));
+      if (b != 2 && nonzero == 0)
+        fail($sformatf("case %s: branch %0d never adapted", case_name, b));
+    end
   endtask
 
   // both range cases, then STATUS write-1-to-clear on the RANGE bit they leave set
