@@ -38,20 +38,29 @@ set_output_delay {*}$outside -max 370 $sample_outputs
 set_output_delay {*}$outside -min 0 $sample_outputs
 
 # test ports on clk
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# scan chains 0 to 15 hold the clk flops and chain 16 the hclk flops
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [list scan_en test_mode {*}$clk_scan_in]]
 set_input_delay {*}$outside -max 270 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 370 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set test_outputs [get_ports $clk_scan_out]
+set_output_delay {*}$outside -max 370 $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
 
 # reset
 set_input_delay {*}$outside -max 270 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-# rst_n is asynchronous and only reaches the reset synchronizers, so recovery is bounded to one clk period and removal is left to the synchronizer
-# the input delay counts from the mean clock arrival, which the bound ignores, so the bound adds that arrival back
-# the flow loads two corners, and there the slow one's arrival binds the bound
 if {[catch {mean_clock_arrival clk} core_arrival]} { set core_arrival [mean_clock_arrival clk slow] }
+# rst_n is asynchronous and reaches only the reset synchronizers, whose release is bounded to one clk period; the
+# input delay counts from the mean clock arrival, which the bound ignores, so the bound adds that arrival back (with
+# the flow's two corners loaded, the slow one's)
 set_max_delay -ignore_clock_latency [expr {678 + $core_arrival}] -from [get_ports rst_n]
+# removal of the asynchronous reset is left to the synchronizers
 set_false_path -hold -from [get_ports rst_n]
 
 # ahb-lite slave on hclk
@@ -64,17 +73,28 @@ set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$fabric -max 2000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# hresetn also releases the fabric reset synchronizer on clk, which is asynchronous to it, so that path gets its 2000 ps budget plus one clk period and no removal check
+# hclk scan chain ends
+set_input_delay {*}$fabric -max 270 [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$fabric -max 370 [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
+
 if {[catch {mean_clock_arrival hclk} fabric_arrival]} { set fabric_arrival [mean_clock_arrival hclk slow] }
+# hresetn also releases the fabric reset synchronizer on clk, which is asynchronous to it, so that path gets its
+# 2000 ps budget plus one clk period, counted from the mean hclk arrival as its input delay is
 set_max_delay -ignore_clock_latency [expr {2678 + $fabric_arrival}] -from [get_ports hresetn] -to [get_clocks clk]
+# removal on clk is left to the fabric reset synchronizer
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # clk and hclk crossings
-# clk and hclk are asynchronous and every path between them goes through a synchronizer or its qualified data, so each is bounded to one clk period and hold is not checked
+# clk and hclk are asynchronous and every path between them goes through a synchronizer or its qualified data, so each
+# is bounded to one clk period
 set_max_delay -ignore_clock_latency 678 -from [get_clocks clk] -to [get_clocks hclk]
+# hold is not checked across the asynchronous crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound from the fabric side
 set_max_delay -ignore_clock_latency 678 -from [get_clocks hclk] -to [get_clocks clk]
+# hold is not checked across the asynchronous crossing
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # lane accumulators

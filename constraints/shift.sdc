@@ -30,31 +30,41 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # tester ports on clk
+# scan chains 0 to 15 hold the clk flops and chain 16 the hclk flops
 set outside [at_mean_arrival clk]
-set tester_inputs [get_ports {tx_* rx*_in_* scan_en test_mode scan_in[*] rst_n}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set tester_inputs [get_ports [list tx_* rx*_in_* scan_en test_mode rst_n {*}$clk_scan_in]]
 set_input_delay {*}$outside -max 3000 $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs
 
-set tester_outputs [get_ports {rx*_out_* scan_out[*]}]
+set tester_outputs [get_ports [list rx*_out_* {*}$clk_scan_out]]
 set_output_delay {*}$outside -max 3000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
 # tester ports on hclk
 set fabric [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn scan_in[16]}]
 set_input_delay {*}$fabric -max 3000 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 
-set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[16]}]
 set_output_delay {*}$fabric -max 3000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # clk and hclk crossings
-# clk and hclk stay asynchronous in shift and every path between them goes through a synchronizer or its qualified data, so each is bounded to 678 ps and hold is not checked
+# clk and hclk stay asynchronous in shift and every path between them goes through a synchronizer or its qualified
+# data, so each is bounded to 678 ps
 set_max_delay -ignore_clock_latency 678 -from [get_clocks clk] -to [get_clocks hclk]
+# hold is not checked across the asynchronous crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound from the fabric side
 set_max_delay -ignore_clock_latency 678 -from [get_clocks hclk] -to [get_clocks clk]
+# hold is not checked across the asynchronous crossing
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # lane accumulators
