@@ -22,16 +22,28 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 40
+    -max_skew 40 -max_sink_slew 60
 
 # srams on the register tree
-# each macro takes the leaf net of the nearest register that a tree buffer drives
+# each macro takes the leaf net of the nearest register that the ungated tree drives, since the leaves behind a clock gate
+# stop while it is closed
+proc ungated_leaf {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[$net getName] eq "clk"} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![ungated_leaf $net]} continue
     set box [$inst getBBox]
     lappend leaves [list [$box xCenter] [$box yCenter] $net]
 }

@@ -20,7 +20,8 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
+if {[info exists ::env(POST_REPAIR_TCL)]} { source $::env(POST_REPAIR_TCL) }
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 puts "grt: [join_lane_regions $block] repair cells joined a region"

@@ -149,11 +149,26 @@ close $chain_file
 # its port buffer follows it
 set pin_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
 set pin_size [list [expr {double([$pin_box dx]) / $dbu}] [expr {double([$pin_box dy]) / $dbu}]]
+# pins on the south edge that stay where they are
+set taken {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMin] == 0} { lappend taken [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] }
+    }
+}
 set index 0
 foreach entry $chains {
     set flops [lindex $entry 1]
     foreach pin [list "scan_in\[$index\]" "scan_out\[$index\]"] name [list [lindex $flops 0] [lindex $flops end]] {
         set x [expr {double([[[$block findInst $name] getBBox] xCenter]) / $dbu}]
+        # a chain end that lands on another pin moves east in steps of four M5 tracks
+        set x [expr {round($x / 0.048) * 0.048}]
+        while {[llength [lmap other $taken { if {abs($other - $x) < 0.19} { set other } else continue }]]} {
+            set x [expr {$x + 0.192}]
+        }
+        lappend taken $x
         place_pin -pin_name [string map {\\ {}} $pin] -layer M5 -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
         set bterm [$block findBTerm $pin]
         set pin_x [[lindex [$bterm getBPins] 0] getBBox]
@@ -180,6 +195,22 @@ foreach name [dict keys $ties] {
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
         puts "stitch: removed tie [string map {\\ {}} $name]"
+    }
+}
+
+# port buffers
+# buffer_ports passes over test_mode, which case analysis holds, and the scan inputs were tied when it ran
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || [$bterm getNet] eq "NULL"} continue
+    set name [$bterm getName]
+    if {$name in {clk hclk}} continue
+    set bare 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+        insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_buffer
+        puts "stitch: buffered input $name"
     }
 }
 
