@@ -40,9 +40,12 @@ set_keep_hierarchy thc_lane
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# instantiated clock gates stay, the always-enabled ones too
+# instantiated clock gates stay, the always-enabled ones too, and so do the reset bypass gates
 set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
+set bypass_gates [get_cells -quiet -hierarchical -filter "ref_name =~ AND2x2_ASAP7_75t_L"]
+if {[llength $bypass_gates] != 3} { error "[llength $bypass_gates] reset bypass gates, expected 3" }
+set_dont_touch $bypass_gates
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
