@@ -47,7 +47,9 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend leaves [list [$box xCenter] [$box yCenter] $net]
 }
+set index 0
 foreach pin $sram_pins {
+    incr index
     lassign [$pin getAvgXY] found x y
     set best {}
     foreach leaf $leaves {
@@ -55,9 +57,21 @@ foreach pin $sram_pins {
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $net] }
     }
-    $pin connect [lindex $best 1]
-    puts "cts: [[$pin getInst] getName] clk on [[lindex $best 1] getName]"
+    # a leaf buffer of its own, on the net that feeds the nearest leaf, keeps the macro's pin load off that leaf's registers
+    set leaf_buffer [[[lindex $best 1] getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer$index]
+    set net [odb::dbNet_create $block sram_clock$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$pin getInst] getName] clk on [$net getName] beside [[lindex $best 1] getName]"
 }
+global_connect
+detailed_placement
 
 # timing with the tree
 # the sdc is read again once the tree has parasitics, because the port budgets and reset bounds count from its arrival

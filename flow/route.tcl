@@ -14,16 +14,7 @@ if {$setup < -20.0} {
     exit 1
 }
 
-# fill
-# every row is filled ahead of detailed routing, so the router sees the fill's rails
-# each threshold flavour has its own fill, so that the implant layers stay continuous beside its cells
-set fillers {}
-foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$vt }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+source flow/fill.tcl
 
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt -droute_time_limit 2400
@@ -31,20 +22,8 @@ set violations [llength [lsearch -all [split [read [open $results/route_drc.rpt]
 puts "route: $violations router violations"
 check_antennas
 
-# the final database and DEF come before extraction, which drops the patches of the router
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
+write_db $results/routed.odb
 
-# timing on extracted parasitics
+# parasitics for the repair that follows, after the database is written because extraction drops the router's patches
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_sdc $::env(SDC_FILE)
-report_checks -path_delay max -group_path_count 10 -scenes slow -format full > $results/route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -scenes fast -format full > $results/route_hold.rpt
-foreach scene {slow fast} {
-    puts [format "timing: %-5s setup worst %8.1f ps  tns %10.1f ps  hold worst %8.1f ps  tns %10.1f ps, extracted" $scene \
-        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-}
-report_design_area
+write_spef $results/routed.spef
