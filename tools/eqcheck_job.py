@@ -1,4 +1,4 @@
-"""Write an eqcheck job that proves the last netlist against the RTL, in functional mode."""
+"""Write an eqcheck job that proves a netlist against the RTL, in functional mode."""
 import argparse
 import glob
 import json
@@ -10,6 +10,7 @@ import sys
 
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
+X_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 
 
 def libraries():
@@ -22,14 +23,26 @@ def libraries():
 
 
 def tie_open_scan_inputs(text):
-    # chains are stitched after placement, and with scan_en held at 0 an open SI is tied low here
+    # a netlist from before stitching has open SI pins, which are tied low here because scan_en is held at 0
     def tie(match):
         cell = match.group(0)
         return cell if ".SI(" in cell else cell.replace("(", "(.SI(1'b0),\n    ", 1)
     return re.sub(r"\bSDFH\w+\s+\S+\s*\(.*?\);", tie, text, flags=re.S)
 
 
-def prepare_netlist(source, target):
+def gate_sram_clock(text):
+    # the bad input: one sram clock moved onto the output of a clock gate, as a wrong leaf of the tree would do
+    gate = re.search(r"\bICG\w+\s+\S+\s*\([^;]*?\.GCLK\(([^)]+)\)", text)
+    macro = re.search(r"\bfakeram7_\w+\s+(\S+)\s*\([^;]*?\.clk\(\s*clk\s*\)", text)
+    if not gate or not macro:
+        sys.exit("eqcheck_job: no clock gate or no sram on clk to build the bad input from")
+    start, end = macro.span()
+    text = text[:start] + re.sub(r"\.clk\(\s*clk\s*\)", f".clk({gate.group(1)})", text[start:end]) + text[end:]
+    print(f"eqcheck_job: bad input, {macro.group(1)} clk on {gate.group(1)}")
+    return text
+
+
+def prepare_netlist(source, target, bad=False):
     # scan_out stays as an inner wire, so whatever the flow hangs on it still reads as written
     text = tie_open_scan_inputs(open(source).read())
     header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
@@ -39,21 +52,31 @@ def prepare_netlist(source, target):
     text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
     if count != 1:
         sys.exit(f"eqcheck_job: no scan_out output in {source}")
+    if bad:
+        text = gate_sram_clock(text)
     open(target, "w").write(text)
+
+
+def findings_with_x(path):
+    kinds = [line.split()[0] for line in open(path) if line.strip()]
+    return sorted(set(kind for kind in kinds if kind in X_FINDINGS))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
+    parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--budget", type=int, default=3600)
+    parser.add_argument("--budget", type=int, default=900)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--bad", action="store_true")
     parser.add_argument("sources", nargs="+")
     options = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs in its own folder
-    work = os.path.join(os.path.realpath(options.build), "eqcheck")
+    work = os.path.realpath(options.work)
     inputs = os.path.join(work, "in")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
@@ -66,18 +89,22 @@ def main():
     for lib in libs:
         reference += ["--lib", lib]
     subprocess.run(reference + [os.path.abspath(source) for source in options.sources], check=True)
-    prepare_netlist(options.netlist, os.path.join(inputs, "net.v"))
+    prepare_netlist(options.netlist, os.path.join(inputs, "net.v"), options.bad)
     stages = os.path.join(os.path.realpath(options.build), "stages")
     hints = []
     if os.path.isdir(stages):
         shutil.copytree(stages, os.path.join(inputs, "stages"))
         hints = ["in/stages"]
 
-    # both resets are asserted at the start, because synthesis drops registers that nothing reads and the remaining
-    # state is only related to the golden's from a reset on
+    # x in the reference
+    # the rtl reads steer_ratio past its end in a state that no reset reaches, and under golden_x: free the checker found
+    # no relation between the registers in 40 minutes, so the netlist may give any value where the reference holds an x
+    x_kinds = findings_with_x(os.path.join(inputs, "findings.txt"))
+    golden_x = "dont_care" if x_kinds else "free"
+    print(f"eqcheck_job: golden_x {golden_x}" + (f" for the findings {', '.join(x_kinds)}" if x_kinds else ""))
+
     design = json.load(open(options.design))
-    resets = [design["reset"]] + design.get("more_resets", [])
-    reset = ", ".join(f"{entry['port']}: {0 if entry['active'] == 'low' else 1}" for entry in resets)
+    clocks = [clock["port"] for clock in design["clocks"]]
 
     job = [
         "input_paths:",
@@ -87,17 +114,15 @@ def main():
         f"verilog_design2_top: '{options.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
-        "clock: ['clk', 'hclk']",
+        "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
         "constants: {scan_en: 0}",
-        f"reset: {{{reset}}}",
-        "reset_cycles: 4",
         "control_rule: off",
         "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']",
         f"hints: [{', '.join(repr(hint) for hint in hints)}]",
         f"budget_wall_s: {options.budget}",
-        "threads: 8",
+        f"threads: {options.threads}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]

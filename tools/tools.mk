@@ -40,22 +40,38 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/grt.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/grt.log flow/grt.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/grt.log
 
-$(BUILD)/final.odb: $(BUILD)/grt.odb flow/setup.tcl flow/route.tcl
-	$(LAYPNR_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { grep -h "^timing:\|^route:" $(BUILD)/route.log; exit 1; }
-	grep -h "^timing:\|^route:" $(BUILD)/route.log
+$(BUILD)/routed.odb: $(BUILD)/grt.odb flow/setup.tcl flow/fill.tcl flow/route.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { grep -h "^route:" $(BUILD)/route.log; exit 1; }
+	grep -h "^route:" $(BUILD)/route.log
 
-# equivalence of the last netlist with the RTL
+$(BUILD)/final.odb: $(BUILD)/routed.odb flow/setup.tcl flow/fill.tcl flow/eco.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log; exit 1; }
+	grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log
+
+# equivalence of the synthesized and the routed netlist with the RTL
 EQUIVALENCE_BUDGET ?= 900
-equivalence: $(BUILD)/placed.odb
-	$(PYTHON) tools/eqcheck_job.py --build $(BUILD) --top $(TOP) --design $(DESIGN_JSON) --netlist $(BUILD)/placed.v \
-	    --budget $(EQUIVALENCE_BUDGET) $(RTL)
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_JOB = $(PYTHON) tools/eqcheck_job.py --build $(BUILD) --top $(TOP) --design $(DESIGN_JSON) \
+    --budget $(EQUIVALENCE_BUDGET) --threads $(EQUIVALENCE_THREADS)
+
+equivalence-synth: $(BUILD)/synth.v
+	$(EQUIVALENCE_JOB) --netlist $(BUILD)/synth.v --work $(BUILD)/eqcheck-synth $(RTL)
+	cd $(realpath $(BUILD))/eqcheck-synth && $(EQCHECK) --config job.yaml
+
+equivalence: $(BUILD)/final.odb
+	$(EQUIVALENCE_JOB) --netlist $(BUILD)/final.v --work $(BUILD)/eqcheck $(RTL)
 	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
+
+# the synthesized netlist with one sram clock moved onto a clock gate, which the check must refute with exit 1
+equivalence-bad: $(BUILD)/synth.v
+	$(EQUIVALENCE_JOB) --netlist $(BUILD)/synth.v --work $(BUILD)/eqcheck-bad --bad $(RTL)
+	cd $(realpath $(BUILD))/eqcheck-bad && { $(EQCHECK) --config job.yaml; test $$? -eq 1; }
 
 # simulation, for the bench targets
 POPPY_SIM = $(POPPY) sim --seed $(SEED)
 SEED ?= 1
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-synth equivalence-bad
 
 # four-state runs of the testbench
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -73,3 +89,5 @@ sim: $(BUILD)/sim/files.f
 	done
 
 .PHONY: sim
+
+include tools/netsim.mk
