@@ -14,6 +14,7 @@ export SDC_FILE ?= constraints/func.sdc
 all: place
 
 include tools/tools.mk
+include scripts/measure.mk
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -23,7 +24,8 @@ place: $(BUILD)/placed.odb
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
 
 # gds merge of the routed layout with the cells' layouts; the srams have no layout and stay empty
 KLAYOUT ?= klayout
@@ -41,6 +43,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	    > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	grep "ERROR" $(BUILD)/gds.log && exit 1 || true
 
+# router violations and negative slack fail unless the pending list holds them open
+route-gate: $(BUILD)/final.odb
+	$(PYTHON) scripts/route_gate.py --log $(BUILD)/eco.log --pending signoff/pending
+
+# a routing log with violations and negative slack against a list that holds neither, which the gate must refuse
+route-gate-bad:
+	$(PYTHON) scripts/route_gate.py --log tests/route_gate/route.log --pending tests/route_gate/pending > $(BUILD)/route_gate_bad.log; test $$? -eq 1
+	grep -q "FAIL 3 router violations" $(BUILD)/route_gate_bad.log
+	grep -q "FAIL slow setup worst -12.5 ps" $(BUILD)/route_gate_bad.log
+
 early: $(BUILD)/placed.odb
 	signoff run signoff/thc.toml --early $(BUILD)/placed.def
 
@@ -52,14 +64,6 @@ check-floorplan-bad: $(BUILD)/placed.odb
 	$(PYTHON) scripts/move_pin.py $(BUILD)/placed.def $(BUILD)/bad_pin.def rx0_out_valid north
 	CHECK_DEF=$(BUILD)/bad_pin.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/bad_pin.log 2>&1; test $$? -eq 1
 	grep "FAIL port rx0_out_valid on the north edge" $(BUILD)/bad_pin.log
-
-# insertion delay and skew of the tree at SS, TT and FF
-clock-report: $(BUILD)/cts.odb scripts/clock_report.tcl
-	for corner in SS TT FF; do \
-	    CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
-	done > $(BUILD)/clock_report.log 2>&1
-	grep "^clock:" $(BUILD)/clock_report.log > $(BUILD)/clock_report.txt
-	cat $(BUILD)/clock_report.txt
 
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.odb scripts/picture.tcl
@@ -87,18 +91,34 @@ mutants:
 	signoff run signoff/thc.toml --only mutants --out build/signoff/mutants
 
 # the test command that the README names and CI runs
-# an equivalence that is not proved fails it unless signoff/pending lists it as open
+# the flow runs at full size through detailed routing and its repair, and the gate fails on router violations or negative
+# slack that signoff/pending does not hold open
 test:
-	signoff run signoff/thc.toml --only lock,design,bench,mutants --out build/signoff/test
-	$(MAKE) place
+	signoff run signoff/thc.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
+	$(MAKE) eco
+	$(MAKE) route-gate route-gate-bad
+	$(MAKE) equivalence equivalence-bad
 	$(MAKE) early
-	$(MAKE) equivalence || { grep "^equivalence " signoff/pending && echo "equivalence: not proved, open in signoff/pending"; }
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) utilization utilization-bad vt-share vt-share-bad
+	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad
+
+# the whole sign-off from the committed files: the layout to GDS, the sign-off command in every mode and corner, and the
+# project's own checks of what the command does not measure
+# every step runs, and any failure fails the target
+signoff:
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/thc.toml --out build/signoff/run || status=1; \
+	$(MAKE) route-gate || status=1; \
+	$(MAKE) measure measure-bad CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad || status=1; \
+	$(MAKE) equivalence equivalence-bad || status=1; \
+	exit $$status
 
 ci: test
 
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all synth floorplan scan pdn place stitch cts grt route gds clock-report early check-floorplan check-floorplan-bad picture validate model bench mutants test ci clean
+.PHONY: all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean

@@ -1,7 +1,14 @@
 set platform $::env(PLATFORM_DIR)
-set results $::env(RESULTS_DIR)
 set corner $::env(CLOCK_CORNER)
-set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "cts"}]
+if {[info exists ::env(MEASURE_DEF)]} {
+    set def $::env(MEASURE_DEF)
+} else {
+    set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "cts"}]
+    set def $::env(RESULTS_DIR)/$stage.def
+}
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 380}]
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 60}]
+set port_limit [expr {[info exists ::env(CLOCK_PORT_LIMIT)] ? $::env(CLOCK_PORT_LIMIT) : 25}]
 
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -10,29 +17,49 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram7_128x64.lef
-read_def $results/$stage.def
+source scripts/read_layout.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# parasitics
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} { error "no parasitic annotation report" }
+    set unannotated {}
+    foreach line [split $annotation \n] { if {[string match " *" $line]} { dict set unannotated [string trim $line] 1 } }
+    if {[dict exists $unannotated clk]} { error "clk has no parasitics in $::env(CLOCK_SPEF)" }
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        if {[sta::is_clock $pin] && [dict exists $unannotated [get_full_name $pin]]} {
+            error "clock driver [get_full_name $pin] has no parasitics in $::env(CLOCK_SPEF)"
+        }
+    }
+    puts "clock: $corner parasitics from $::env(CLOCK_SPEF), $missing drivers off the clock unannotated"
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "clock: $corner parasitics estimated from placement"
+}
 worst_slack -max
 
-# late arrival of the rising edge at each register clock pin
+# late arrival of the rising edge of clk at each pin, from the edge at the port
+# the worst arrival of either transition is the falling edge, half a period later, so the rise is asked for by name
 proc arrivals {pins} {
     set found {}
     foreach pin $pins {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-        if {$path eq "NULL"} { error "no clock arrival at [get_full_name $pin]" }
-        dict set found [get_full_name $pin] [sta::time_sta_ui [$path arrival]]
+        set name [get_full_name $pin]
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} { error "no rising clock arrival at $name" }
+        set source [$path start_path]
+        if {[get_full_name [$source pin]] ne "clk" || [$source edge] ne "^"} {
+            error "$name rises on [get_full_name [$source pin]] [$source edge], not on the rising edge of clk"
+        }
+        dict set found $name [sta::time_sta_ui [expr {[$path arrival] - [$source arrival]}]]
     }
-    if {![dict size $found]} { error "no register clock pins" }
+    if {![dict size $found]} { error "no clock pins to measure" }
     return $found
 }
 
@@ -42,30 +69,94 @@ proc spread {found} {
     list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]
 }
 
-set clock_pins [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins]
-lassign [spread [arrivals $clock_pins]] early mean late
-puts [format "clock: %s clk registers %d insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
-    $corner [llength $clock_pins] $early $late $mean [expr {$late - $early}]]
+set failures {}
+proc fail {text} { lappend ::failures $text }
 
-# port registers
-set port_pins {}
-foreach path [find_timing_paths -from [get_ports {tx_* rx*_in_*}] -group_path_count 100000 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [$path pin]]
-    lappend port_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+# the memory views lack is_macro_cell, so macros are told by their LEF class
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] { if {[$master isBlock]} { lappend macro_masters [$master getName] } }
 }
-# an output register is found through the port buffers
-foreach port [get_ports {rx*_out_*}] {
-    set net [get_nets [get_full_name $port]]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-        set clock [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-        if {[llength $clock]} { lappend port_pins $clock; break }
-        set inputs [get_pins -of_objects $cell -filter "direction == input"]
-        if {[llength $inputs] != 1} { error "[get_full_name $port] is driven by [get_full_name $cell], which is no buffer or register" }
-        set net [get_nets -of_objects $inputs]
+proc is_macro {cell} { expr {[get_property $cell ref_name] in $::macro_masters} }
+
+# flops
+set flop_pins {}
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    if {![is_macro [get_cells -of_objects $pin]]} { lappend flop_pins $pin }
+}
+set flop_arrivals [arrivals $flop_pins]
+lassign [spread $flop_arrivals] early mean late
+set skew [expr {$late - $early}]
+set order [lsort -real -stride 2 -index 1 $flop_arrivals]
+puts [format "clock: %s flops %d insertion %.1f to %.1f ps, mean %.1f ps" $corner [llength $flop_pins] $early $late $mean]
+puts "clock: $corner earliest flop [lindex $order 0], latest [lindex $order end-1]"
+
+# clock gates
+set gate_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"]
+    if {[llength $pin] != 1} { error "clock gate [get_full_name $cell] has [llength $pin] clock inputs" }
+    if {"clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} { lappend gate_pins $pin }
+}
+if {![llength $gate_pins]} { error "no clock gates on clk" }
+lassign [spread [arrivals $gate_pins]] gate_early gate_mean gate_late
+puts [format "clock: %s clock gates %d insertion %.1f to %.1f ps, mean %.1f ps" \
+    $corner [llength $gate_pins] $gate_early $gate_late $gate_mean]
+
+# macros
+set macro_pins {}
+foreach master $macro_masters {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"] {
+            if {"clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} { lappend macro_pins $pin }
+        }
     }
 }
+if {![llength $macro_pins]} { error "no macro clock pins on clk" }
+lassign [spread [arrivals $macro_pins]] macro_early macro_mean macro_late
+puts [format "clock: %s macros %d insertion %.1f to %.1f ps, mean %.1f ps, reported only" \
+    $corner [llength $macro_pins] $macro_early $macro_late $macro_mean]
+
+# limits
+# clock gates sit above the balanced leaves, so they count for insertion and not for skew
+set late [expr {max($late, $gate_late)}]
+puts [format "clock: %s insertion %.1f ps, limit %s ps" $corner $late $insertion_limit]
+puts [format "clock: %s skew %.1f ps over the flops, limit %s ps" $corner $skew $skew_limit]
+if {$late > $insertion_limit} { fail [format "insertion %.1f ps above %s ps" $late $insertion_limit] }
+if {$skew > $skew_limit} { fail [format "skew %.1f ps above %s ps" $skew $skew_limit] }
+
+# port registers
+set inputs [get_ports -quiet {tx_* rx*_in_*}]
+set outputs [get_ports -quiet {rx*_out_*}]
+if {![llength $inputs] || ![llength $outputs]} { error "no sample ports" }
+set port_pins {}
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} { error "[get_full_name $end] has a path from port [get_full_name [get_property $path startpoint]]" }
+    set cell [get_cells -of_objects $end]
+    if {[is_macro $cell]} continue
+    lappend port_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+}
+foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} { error "[get_full_name [get_property $path endpoint]] has a path from port [get_full_name $start]" }
+    lappend port_pins [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"]
+}
 set port_arrivals [arrivals $port_pins]
-lassign [spread $port_arrivals] early mean late
-puts [format "clock: %s port registers %d around %.1f ps, from %+.1f to %+.1f ps" \
-    $corner [dict size $port_arrivals] $mean [expr {$early - $mean}] [expr {$late - $mean}]]
+lassign [spread $port_arrivals] port_early port_mean port_late
+puts [format "clock: %s port registers %d around %.1f ps, from %+.1f to %+.1f ps (limit %s)" \
+    $corner [dict size $port_arrivals] $port_mean [expr {$port_early - $port_mean}] [expr {$port_late - $port_mean}] $port_limit]
+set outliers [dict filter $port_arrivals script {name time} { expr {abs($time - $port_mean) > $port_limit} }]
+if {[dict size $outliers]} {
+    set worst [lindex [lsort -real -decreasing -stride 2 -index 1 [dict map {name time} $outliers { expr {abs($time - $port_mean)} }]] 0]
+    set time [dict get $outliers $worst]
+    fail [format "port registers %d more than %s ps from the mean, worst %s at %.1f ps (%+.1f)" \
+        [dict size $outliers] $port_limit $worst $time [expr {$time - $port_mean}]]
+}
+
+if {[llength $failures]} {
+    foreach text [lrange $failures 0 19] { puts "clock: $corner FAIL $text" }
+    puts "clock: $corner [llength $failures] failures in $def"
+    exit 1
+}
+puts "clock: $corner $def meets the clock limits"

@@ -1,0 +1,61 @@
+MEASURE_DEF ?= $(BUILD)/final.def
+MEASURE_DIR ?= $(BUILD)/measure
+CLOCK_SPEF ?=
+
+MEASURE_RUN = MEASURE_DEF=$(MEASURE_DEF) openroad -no_init -no_splash -exit
+
+measure: utilization vt-share clock-tree
+measure-bad: utilization-bad vt-share-bad clock-tree-bad
+
+# utilization of the core by standard cells, taps and macros
+utilization: $(MEASURE_DEF) scripts/utilization.tcl
+	mkdir -p $(MEASURE_DIR)
+	$(MEASURE_RUN) scripts/utilization.tcl > $(MEASURE_DIR)/utilization.log 2>&1; \
+	    status=$$?; grep "^utilization:\|^Error\|^\[ERROR" $(MEASURE_DIR)/utilization.log; exit $$status
+
+# a copy with the rows above 100 um removed, which shrinks the core to about 63% of its height
+utilization-bad: $(MEASURE_DEF) scripts/utilization.tcl
+	mkdir -p $(MEASURE_DIR)
+	awk '$$1 != "ROW" || $$5 < 100000' $(MEASURE_DEF) > $(MEASURE_DIR)/bad_core.def
+	MEASURE_DEF=$(MEASURE_DIR)/bad_core.def openroad -no_init -no_splash -exit scripts/utilization.tcl \
+	    > $(MEASURE_DIR)/bad_core.log 2>&1; test $$? -eq 1
+	grep "^utilization: FAIL .* above the limit of" $(MEASURE_DIR)/bad_core.log
+
+# SLVT share of the standard cells
+vt-share: $(MEASURE_DEF) scripts/vt_share.tcl
+	mkdir -p $(MEASURE_DIR)
+	$(MEASURE_RUN) scripts/vt_share.tcl > $(MEASURE_DIR)/vt_share.log 2>&1; \
+	    status=$$?; grep "^vt:\|^Error\|^\[ERROR" $(MEASURE_DIR)/vt_share.log; exit $$status
+
+# a copy with every RVT cell swapped for its SLVT twin, which has the same outline
+vt-share-bad: $(MEASURE_DEF) scripts/vt_share.tcl
+	mkdir -p $(MEASURE_DIR)
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(MEASURE_DEF) > $(MEASURE_DIR)/bad_vt.def
+	MEASURE_DEF=$(MEASURE_DIR)/bad_vt.def openroad -no_init -no_splash -exit scripts/vt_share.tcl \
+	    > $(MEASURE_DIR)/bad_vt.log 2>&1; test $$? -eq 1
+	grep "^vt: FAIL SLVT share" $(MEASURE_DIR)/bad_vt.log
+
+# insertion delay, skew and port register spread at SS, TT and FF
+clock-tree: $(MEASURE_DEF) scripts/clock_report.tcl
+	mkdir -p $(MEASURE_DIR)
+	status=0; \
+	for corner in SS TT FF; do \
+	    CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) $(MEASURE_RUN) scripts/clock_report.tcl \
+	        > $(MEASURE_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    grep "^clock:\|^Error\|^\[ERROR" $(MEASURE_DIR)/clock_$$corner.log; \
+	done; \
+	exit $$status
+
+# a copy with the leaf buffer of most receive output registers mirrored across the core
+# the check runs on estimated parasitics, because a SPEF of the real layout would hide the move
+clock-tree-bad: $(MEASURE_DEF) scripts/clock_report.tcl scripts/move_clock_leaf.tcl
+	mkdir -p $(MEASURE_DIR)
+	CLOCK_LEAF_FLOPS='*.u_canceller.out_*' BAD_DEF=$(MEASURE_DIR)/bad_clock.def \
+	    $(MEASURE_RUN) scripts/move_clock_leaf.tcl > $(MEASURE_DIR)/bad_clock_move.log 2>&1
+	grep "^move:" $(MEASURE_DIR)/bad_clock_move.log
+	CLOCK_CORNER=SS CLOCK_SPEF= MEASURE_DEF=$(MEASURE_DIR)/bad_clock.def openroad -no_init -no_splash -exit \
+	    scripts/clock_report.tcl > $(MEASURE_DIR)/bad_clock.log 2>&1; test $$? -eq 1
+	grep "^clock: SS FAIL skew .* above" $(MEASURE_DIR)/bad_clock.log
+	grep "^clock: SS FAIL port registers .* from the mean" $(MEASURE_DIR)/bad_clock.log
+
+.PHONY: measure measure-bad utilization utilization-bad vt-share vt-share-bad clock-tree clock-tree-bad
