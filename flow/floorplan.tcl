@@ -19,12 +19,16 @@ foreach inst [$block getInsts] {
 }
 # each flop grows by 0.073 um2 when it becomes a scan flop
 set scan_area [expr {0.073 * $flops}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / 0.63}]
 
-# the core height is a multiple of 2.16 um, which is whole rows and whole M4 tracks, so macros flush with the north edge sit on track
+# outline, fixed at RTL freeze
+# the frozen netlist holds 18,146 um2 of cells after the scan swap and macros, which at 63% and 1.2 to 1 rounds up to this
+# core; its height is a multiple of 2.16 um, which is whole rows and whole M4 tracks, so macros flush with the north edge
+# sit on track
 set margin 2.16
-set core_height [expr {ceil(sqrt($core_area / 1.2) / 2.16) * 2.16}]
-set core_width [expr {ceil(1.2 * $core_height / 0.216) * 0.216}]
+set core_width 186.624
+set core_height 155.52
+set start_utilization [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_utilization > 66.0} { error [format "starting utilization %.1f%% in the frozen outline" $start_utilization] }
 set core_x1 $margin
 set core_y1 $margin
 set core_x2 [expr {$margin + $core_width}]
@@ -33,8 +37,8 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_x2 + $margin}] [expr {$core_y2 + $margin}]] \
     -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $flops $scan_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, %.1f%% used" \
+    $cell_area $flops $scan_area $macro_area $core_width $core_height $start_utilization]
 
 # lanes
 # a lane is found by its accumulator and takes every cell under its instance
