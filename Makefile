@@ -76,6 +76,13 @@ doc/images/thc_placed.png: $(BUILD)/placed.odb scripts/picture.tcl
 	cp $(BUILD)/placed.png $@
 	rm $(BUILD)/placed.png
 
+# the picture of the routed design, M4 and M5 wires over the cells
+doc/images/thc_routed.png: $(BUILD)/final.odb scripts/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_WIDTH=640 RESULTS_DIR=$(BUILD) openroad -no_init -no_splash -gui -exit scripts/picture.tcl
+	cp $(BUILD)/final.png $@
+	rm $(BUILD)/final.png
+
 validate:
 	signoff validate signoff/thc.toml
 
