@@ -19,7 +19,11 @@ set places [dict create]
 foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 remove_fillers
 global_route -start_incremental
+# the scan enable and test mode trees sit under case analysis, where the timer gives their nets no slew, so the case is
+# lifted while they are repaired
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25
+read_sdc $::env(SDC_FILE)
 repair_timing -hold -hold_margin 8
 detailed_placement
 

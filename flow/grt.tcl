@@ -22,6 +22,11 @@ read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 repair_design -slew_margin 10
 if {[info exists ::env(POST_REPAIR_TCL)]} { source $::env(POST_REPAIR_TCL) }
+# the scan enable and test mode trees sit under case analysis, where the timer gives their nets no slew, so the case is
+# lifted while they are repaired
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+read_sdc $::env(SDC_FILE)
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 puts "grt: [join_lane_regions $block] repair cells joined a region"
