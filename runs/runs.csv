@@ -9,3 +9,11 @@ cts-1,2026-12-23,435900f+dirty,clock tree,,,186.62 x 155.52,,-155.4,-141410.5,,5
 cts-2,2026-12-23,435900f+dirty,clock tree,,19285,186.62 x 155.52,66,10.8,0.0,50.4,5.4,,,"reset inputs cut for the repair session only; path delay group -255.2 ps and asynchronous -77.7 ps from rst_n and hresetn remain"
 route-1,2026-12-23,435900f+dirty,detailed route,,,186.62 x 155.52,,7.9,0.0,,5.9,43,9,"layer adjustments 0.4/0.3/0.15, overflow 42 on M6 under the macro band; 9 router violations where stacked srams abut"
 route-2,2026-12-23,435900f+dirty,detailed route,98405,,186.62 x 155.52,,-7.2,-7.2,43.4,5.9,0,9,"M6 adjustment 0.05, no overflow; the same 9 violations at the sram abutments; setup at global route, no extraction"
+route-3,2026-12-23,03e3725,detailed route,93114,13998.8,186.62 x 155.52,66.9,7.5,0.0,,7.0,0,0,"gap of 2.16 um between stacked srams, reset bounds from the mean arrival; extracted timing in the flow"
+signoff-1,2026-12-23,03e3725,sign-off,93114,13998.8,186.62 x 155.52,66.9,17.2,,,0.1,0,0,"8 checks passed; srams on gated leaves failed gatesim, equiv, rtl and power; shift -2.6 ns on chain 16"
+route-4,2026-12-23,1012854,detailed route,93495,13961.9,186.62 x 155.52,66.8,7.9,0.0,,7.0,0,0,"reset bypass kept as a kit gate, chain 16 on hclk, srams on ungated leaves, port buffers"
+signoff-2,2026-12-23,1012854,sign-off,93495,13961.9,186.62 x 155.52,66.8,14.6,0.0,,-0.8,0,0,"24 checks passed; ir 2.63%, hold -0.8 ps at FF, clock slew 127 ps, scan enable slew 380 ps"
+route-5,2026-12-23,3ac258d,eco,93932,13969.7,186.62 x 155.52,66.8,14.0,0.0,,8.7,0,0,"own sram leaf buffers, ECO stage on extracted parasitics, M8 and M9 at 10.8 um, outline frozen"
+signoff-3,2026-12-23,3ac258d,sign-off,93932,13969.7,186.62 x 155.52,66.8,18.1,0.0,,8.3,0,0,"27 checks passed; 70 scan enable pins over the slew limit, unseen by the flow under case analysis"
+route-6,2026-12-23,2dc9d5d,eco,94118,13970.6,186.62 x 155.52,66.8,9.9,0.0,,9.1,0,0,"scan enable and test mode trees repaired with the case lifted, 0 slew violators with the case lifted"
+signoff-4,2026-12-23,2dc9d5d,sign-off,94118,13970.6,186.62 x 155.52,66.8,14.8,0.0,,8.3,0,0,"SIGNOFF PASS, 28 checks passed"
