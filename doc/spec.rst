@@ -464,14 +464,15 @@ Floorplan
 
 The outline is a rectangle 1.2 wide to 1 high. Its core holds the cell area after the scan swap plus the macro area at 63%
 utilization, where the cell area is that of the trial netlist plus 0.073 um2 for each flip-flop (SDFHx1 against DFFHQNx1). The core
-is fixed at RTL freeze.
+is fixed at RTL freeze at 186.624 x 155.52 um, inside a die of 190.944 x 159.84 um (30,520 um2), which the frozen netlist
+fills to 62.5% at the start.
 
 .. table:: Regions
 
    ==================  =====================================================================================================
    region              contents
    ==================  =====================================================================================================
-   north band          the 14 256x32 macros, two high, in seven columns, R0 and MY, each column facing a channel about 20 um
+   north band          the 14 256x32 macros, two high with 2.16 um between them, in seven columns, R0 and MY, each column facing a channel about 20 um
                        wide that holds lanes and the macros' interface registers; each capture stream keeps both buffers in one
                        column, and the two history columns sit at the east end
    east                the reference path under the history columns, with the ``tx_*`` input registers at the north edge
@@ -482,7 +483,7 @@ is fixed at RTL freeze.
    ==================  =====================================================================================================
 
 Each region's height follows from its cell area at no more than 70% local density, and the heights sum to the core height. Macros
-are placed by script from queries on instance names. Soft blockages keep the placer out of the channels' mouths.
+are placed by script from queries on instance names. Hard blockages keep the placer out of the channels' mouths, since it passes over soft ones.
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the supply pins
 on M9. A 256x32 macro is 8.36 um wide and takes its supplies only from M4 bars across its width, so over the macro band the M5
@@ -490,7 +491,8 @@ straps of each net are 5.4 um apart, and the floorplan script checks that the ba
 each net. Static IR drop is at most 2% of the supply on each rail, with 1.5 mW in each macro.
 
 The clock enters at the southwest corner. A trunk on upper layers runs to the centroid of the lane array and feeds a balanced
-tree, which the macros' clock pins join. Insertion delay is at most 380 ps and skew at most 60 ps at each corner. The port
+tree. Each macro's clock pin takes a leaf buffer of its own, fed from the net above the nearest ungated register leaf,
+so that the macro's pin load stays off that leaf. Insertion delay is at most 380 ps and skew at most 60 ps at each corner. The port
 registers are clocked from leaves at one depth below the trunk, ungated, within 25 ps of their mean at SS and FF.
 
 Timing budget
@@ -510,3 +512,7 @@ Timing budget
    ====================  ====================================================================================================
 
 Cells are LVT, with SLVT only where a slow-corner path needs it and at most 28% of all cells. Flip-flops and clock buffers are LVT.
+
+The block is one flat level, timed, routed and signed off as a whole, with the macros by their Liberty views. It has no
+partitions and no abstract views, so flat timing across a hierarchy, and the margins that a partition's views would need
+at a top, do not apply.
