@@ -92,7 +92,8 @@ detailed routing and the ECO stage (`make eco`), the route gate, which fails on 
 extracted slack that `signoff/pending` does not hold open (`make route-gate`, with its bad input), the equivalence check
 of the routed netlist against the RTL (`make equivalence`, with its bad input), `signoff run --early` on the placed DEF,
 the floorplan and scan target check, the utilization and SLVT share checks, the scan flush and the four-state reset
-check, each of the last five with its bad input. It takes about 25 minutes on 8 threads.
+check, each of the last five with its bad input. On a clean clone with an empty HOME it took 11.4 minutes on this
+machine (layout stages on 8 threads).
 
     make signoff
 
