@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
 
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave ignores burst and protection types and starts a transfer on htrans[1] alone, so NONSEQ and SEQ, and IDLE and BUSY, are handled alike (Pachino-THC interface, AHB-Lite slave)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
