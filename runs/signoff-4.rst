@@ -2,7 +2,8 @@ signoff-4
 =========
 
 The fourth whole run, on route-6: the route-5 flow with the scan enable and test mode trees repaired with their case
-analysis lifted (commit 2dc9d5d), and an empty pending list. It ran with ``--record``, which wrote
+analysis lifted (commit 2dc9d5d), and an empty pending list. The sign-off configuration in the working tree already
+held the ``[[allow]]`` entry for the unread AHB inputs, which was committed later (c25daa2). It ran with ``--record``, which wrote
 ``runs/signoff.csv``, and took 28 minutes. The summary lines of its report are in ``signoff-4.txt``.
 
 Result
