@@ -67,7 +67,8 @@ layout.
   arms of several case statements.
 - The second mutant draw (`--seed 2`) catches 27 of 30 and 19 of 20; its four survivors (a lane add while idle, the
   history wrap flag, the correlation set bit, a decimator reset) were judged to change nothing at the ports. The
-  default draw leaves survivors 10, 17, 90, 95, 97, 100 and 102, listed in the sign-off report.
+  default draw leaves survivors 10, 17, 90, 95, 97, 100 and 102, which simulations of the mutated design showed to
+  change nothing at the ports under the interface's reset rules (`runs/mutants-1.rst`); 17 was judged in zero delay only.
 - The assertion in `thc_halfband_interp` fires at time 0 from a random start, before any reset has acted.
 - A replay after an ADAPT off and on again without a clear subtracts the logged solves again. The overshoot of review
   finding R7 is about 6% at m = 3.
