@@ -17,3 +17,4 @@ route-5,2026-12-23,3ac258d,eco,93932,13969.7,186.62 x 155.52,66.8,14.0,0.0,,8.7,
 signoff-3,2026-12-23,3ac258d,sign-off,93932,13969.7,186.62 x 155.52,66.8,18.1,0.0,,8.3,0,0,"27 checks passed; 70 scan enable pins over the slew limit, unseen by the flow under case analysis"
 route-6,2026-12-23,2dc9d5d,eco,94118,13970.6,186.62 x 155.52,66.8,9.9,0.0,,9.1,0,0,"scan enable and test mode trees repaired with the case lifted, 0 slew violators with the case lifted"
 signoff-4,2026-12-23,2dc9d5d,sign-off,94118,13970.6,186.62 x 155.52,66.8,14.8,0.0,,8.3,0,0,"SIGNOFF PASS, 28 checks passed"
+signoff-5,2026-12-23,d958d44,sign-off,94118,13970.6,186.62 x 155.52,66.8,14.8,0.0,,8.3,0,0,"SIGNOFF PASS on the head with its committed configuration, figures equal to signoff-4"

@@ -16,7 +16,9 @@ correlation macro in the middle. `doc/images/thc_placed.png` shows the same floo
 
 The block is signed off: the whole sign-off run signoff-4 (`signoff run signoff/thc.toml --record`, in the `func` and
 `shift` modes at SS, TT and FF) ended with `SIGNOFF PASS`, 28 checks passed, on the layout built from commit 2dc9d5d.
-Its configuration held the allowance for the three unread AHB inputs, which was committed only later, in c25daa2.
+Its configuration held the allowance for the three unread AHB inputs, which was committed only later, in c25daa2. Run
+signoff-5 repeated the whole sign-off on commit d958d44, with that configuration committed and the same layout, and
+ended with `SIGNOFF PASS` and the same figures (`runs/signoff-5.txt`).
 `signoff/pending` is empty. The run record is `runs/signoff-4.rst`, with the summary lines of the report in
 `runs/signoff-4.txt`.
 
