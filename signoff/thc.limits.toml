@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 85,000 placed cells; this is a ceiling at twice that
+# planned size about 85,000 placed cells; at six lanes synthesis gives about 82,700
+# and the routed block about 94,100; this is a ceiling at twice the plan
 cells = 170000
 
 [limits]
@@ -91,3 +92,9 @@ max = 3072
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: core 186.624 x 155.52 um (1.2 to 1, 63% starting
+# utilization after the scan swap, rounded to whole rows and tracks), die 190.944 x 159.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 30521
