@@ -298,8 +298,8 @@ module thc_solver #(
     if (rotate_chain) begin
       for (int q = 0; q < 15; q++) chain[branch][q] <= chain[branch][q + 1];
       chain[branch][15] <= chain[branch][0];
-    end else if (log_step) begin
-      chain[branch][8 + int'(newer[branch])] <= {best_p, best_negative, exponent};
+    end else if (log_step && newer[branch] < 4'd8) begin
+      chain[branch][{1'b1, newer[branch][2:0]}] <= {best_p, best_negative, exponent};
     end
   end
 

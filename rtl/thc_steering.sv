@@ -142,6 +142,10 @@ module thc_steering (
   logic [41:0] scaled_total, ratio_sum;
   logic [4:0] rounds_left;
 
+  // the ratio state counts only to four, and the padding keeps the read defined where the count is out of that range
+  logic [7:0] ratio_bits;
+  assign ratio_bits = {3'b000, steer_ratio};
+
   always_ff @(posedge gclk) begin
     if (state == IDLE && solve_done) phi <= '0;
     else if (m2_valid && m2_phase == 2'd2) phi <= phi + 38'(product);
@@ -170,7 +174,7 @@ module thc_steering (
 
     if (state == RATIO) begin
       scaled_total <= count == 3'd0 ? 42'(total) <<< 1 : scaled_total <<< 1;
-      ratio_sum <= (count == 3'd0 ? 42'd0 : ratio_sum) + (steer_ratio[count] ? (count == 3'd0 ? 42'(total) : scaled_total) : 42'd0);
+      ratio_sum <= (count == 3'd0 ? 42'd0 : ratio_sum) + (ratio_bits[count] ? (count == 3'd0 ? 42'(total) : scaled_total) : 42'd0);
     end
   end
 
