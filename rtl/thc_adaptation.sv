@@ -117,7 +117,7 @@ module thc_adaptation #(
   );
 
   // correlation lanes
-  logic [44*LANES-1:0] sum_re, sum_im;
+  logic [33*LANES-1:0] sum_re, sum_im;
   for (genvar l = 0; l < LANES; l++) begin : u_lane
     thc_lane u_lane (
       .clk(clk),
@@ -132,8 +132,8 @@ module thc_adaptation #(
       .ctl_load(ctl_load),
       .ctl_add(ctl_add),
       .ctl_last(ctl_last),
-      .sum_re(sum_re[44*l +: 44]),
-      .sum_im(sum_im[44*l +: 44])
+      .sum_re(sum_re[33*l +: 33]),
+      .sum_im(sum_im[33*l +: 33])
     );
   end
 

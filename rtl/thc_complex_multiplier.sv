@@ -1,9 +1,11 @@
-module thc_complex_multiplier (
-  input  logic               clk,
-  input  logic        [31:0] a,
-  input  logic        [31:0] b,
-  output logic signed [32:0] product_re,
-  output logic signed [32:0] product_im
+module thc_complex_multiplier #(
+  parameter int DROP = 0
+) (
+  input  logic                    clk,
+  input  logic             [31:0] a,
+  input  logic             [31:0] b,
+  output logic signed [32-DROP:0] product_re,
+  output logic signed [32-DROP:0] product_im
 );
 
   logic signed [15:0] a_re;
@@ -49,10 +51,14 @@ module thc_complex_multiplier (
     im_re_high <= high_part(a_im, b_re[15:8]);
   end
 
-  // complex product
+  // complex product, without the DROP low bits that the user never reads
+  logic signed [32:0] sum_re, sum_im;
+  assign sum_re = join_parts(re_re_low, re_re_high) - join_parts(im_im_low, im_im_high);
+  assign sum_im = join_parts(re_im_low, re_im_high) + join_parts(im_re_low, im_re_high);
+
   always_ff @(posedge clk) begin
-    product_re <= join_parts(re_re_low, re_re_high) - join_parts(im_im_low, im_im_high);
-    product_im <= join_parts(re_im_low, re_im_high) + join_parts(im_re_low, im_re_high);
+    product_re <= sum_re[32:DROP];
+    product_im <= sum_im[32:DROP];
   end
 
 endmodule

@@ -6,8 +6,8 @@ module thc_correlation #(
   input  logic                scan_en,
   input  logic                kill,
   input  logic [2:0]          lambda_m,
-  input  logic [44*LANES-1:0] sum_re,
-  input  logic [44*LANES-1:0] sum_im,
+  input  logic [33*LANES-1:0] sum_re,
+  input  logic [33*LANES-1:0] sum_im,
   input  logic                wb_strobe,
   input  logic [3:0]          wb_round,
   input  logic                wb_set,
@@ -123,14 +123,14 @@ module thc_correlation #(
     .gclk(gclk)
   );
 
-  logic [43:0] lane_re, lane_im;
+  logic [32:0] lane_re, lane_im;
   always_comb begin
-    lane_re = sum_re[43:0];
-    lane_im = sum_im[43:0];
+    lane_re = sum_re[32:0];
+    lane_im = sum_im[32:0];
     for (int l = 0; l < LANES; l++) begin
       if (int'(lane) == l) begin
-        lane_re = sum_re[44*l +: 44];
-        lane_im = sum_im[44*l +: 44];
+        lane_re = sum_re[33*l +: 33];
+        lane_im = sum_im[33*l +: 33];
       end
     end
   end
@@ -141,9 +141,10 @@ module thc_correlation #(
     else sat32 = value[31:0];
   endfunction
 
-  function automatic logic signed [31:0] scale(input logic [43:0] sum);
-    logic signed [44:0] rounded;
-    rounded = ($signed({sum[43], sum}) + 45'sd2048) >>> 12;
+  // a lane sum comes from bit 11 up, so rounding at bit 12 adds one and halves
+  function automatic logic signed [31:0] scale(input logic [32:0] sum);
+    logic signed [33:0] rounded;
+    rounded = ($signed({sum[32], sum}) + 34'sd1) >>> 1;
     scale = sat32(48'(rounded));
   endfunction
 

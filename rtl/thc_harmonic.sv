@@ -12,9 +12,10 @@ module thc_harmonic (
   output logic        harmonic_odd
 );
 
-  function automatic logic [15:0] round(input logic signed [32:0] product);
+  // the multiplier delivers its product from bit 14 up, so rounding at bit 15 adds one and halves
+  function automatic logic [15:0] round(input logic signed [18:0] product);
     logic signed [17:0] value;
-    value = 18'((product + 33'sd16384) >>> 15);
+    value = 18'((20'(product) + 20'sd1) >>> 1);
     if (value[17:15] != {3{value[17]}}) begin
       return value[17] ? 16'h8000 : 16'h7fff;
     end
@@ -91,10 +92,10 @@ module thc_harmonic (
     end
   end
 
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  logic signed [18:0] product_re;
+  logic signed [18:0] product_im;
 
-  thc_complex_multiplier u_multiplier (
+  thc_complex_multiplier #(.DROP(14)) u_multiplier (
     .clk        (clk),
     .a          (operand_a),
     .b          (operand_b),

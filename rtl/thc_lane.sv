@@ -11,8 +11,8 @@ module thc_lane (
   input  logic        ctl_load,
   input  logic        ctl_add,
   input  logic        ctl_last,
-  output logic [43:0] sum_re,
-  output logic [43:0] sum_im
+  output logic [32:0] sum_re,
+  output logic [32:0] sum_im
 );
 
   // pipeline control
@@ -116,6 +116,7 @@ module thc_lane (
   end
 
   // writeback register
+  // the correlation rounds at bit 11 of the sum, so the bits below it are never read and are not kept
   logic sum_gclk;
   thc_clock_gate u_sum_gate (
     .clk(clk),
@@ -126,8 +127,8 @@ module thc_lane (
   );
 
   always_ff @(posedge sum_gclk) begin
-    sum_re <= acc_re;
-    sum_im <= acc_im;
+    sum_re <= acc_re[43:11];
+    sum_im <= acc_im[43:11];
   end
 
 endmodule
