@@ -97,11 +97,10 @@ def main():
         hints = ["in/stages"]
 
     # x in the reference
-    # the rtl reads steer_ratio past its end in a state that no reset reaches, and under golden_x: free the checker found
-    # no relation between the registers in 40 minutes, so the netlist may give any value where the reference holds an x
+    # every x is taken as a free value that the netlist must match whatever it holds; the reference still has x where
+    # the front end leaves a register's data open while its enable is off
     x_kinds = findings_with_x(os.path.join(inputs, "findings.txt"))
-    golden_x = "dont_care" if x_kinds else "free"
-    print(f"eqcheck_job: golden_x {golden_x}" + (f" for the findings {', '.join(x_kinds)}" if x_kinds else ""))
+    print("eqcheck_job: golden_x free" + (f", with the findings {', '.join(x_kinds)}" if x_kinds else ""))
 
     design = json.load(open(options.design))
     clocks = [clock["port"] for clock in design["clocks"]]
@@ -114,7 +113,7 @@ def main():
         f"verilog_design2_top: '{options.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
         "constants: {scan_en: 0}",
