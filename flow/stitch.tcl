@@ -149,10 +149,10 @@ close $chain_file
 # its port buffer follows it
 set pin_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
 set pin_size [list [expr {double([$pin_box dx]) / $dbu}] [expr {double([$pin_box dy]) / $dbu}]]
-# pins on the south edge that stay where they are
+# pins on the south edge that stay where they are, scan_en and test_mode among them
 set taken {}
 foreach bterm [$block getBTerms] {
-    if {[string match scan_* [$bterm getName]]} continue
+    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} continue
     foreach bpin [$bterm getBPins] {
         set box [$bpin getBBox]
         if {[$box yMin] == 0} { lappend taken [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] }
