@@ -58,6 +58,8 @@ write_verilog $results/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
+# timing keeps the parasitics read earlier until the new extraction is read back
+read_spef $results/final.spef
 read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full > $results/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -scenes fast -format full > $results/final_hold.rpt
