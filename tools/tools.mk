@@ -91,3 +91,5 @@ sim: $(BUILD)/sim/files.f
 .PHONY: sim
 
 include tools/netsim.mk
+
+include tools/views.mk
