@@ -83,6 +83,47 @@ doc/images/thc_routed.png: $(BUILD)/final.odb scripts/picture.tcl
 	cp $(BUILD)/final.png $@
 	rm $(BUILD)/final.png
 
+# hand-off views of the routed block
+views: $(VIEW_FILES)
+
+$(BUILD)/views/thc.gds: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/views/thc.v $(BUILD)/views/thc.spef: $(BUILD)/views/thc.%: $(BUILD)/final.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/final.$* $@
+
+# the timing views are written without the port drivers, which the parent gives
+$(BUILD)/views-work/model.sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+views-check: $(VIEW_FILES)
+	tclsh scripts/views_check.tcl $(BUILD)/views $(BUILD)/final.def
+
+# a copy of the views with a pin taken out of the LEF and its size changed, the slow timing view in place of the fast
+# one and an empty extraction, which the check must refuse on each count
+views-check-bad: $(VIEW_FILES)
+	rm -rf $(BUILD)/views-bad
+	mkdir -p $(BUILD)/views-bad
+	cp $(BUILD)/views/thc.gds $(BUILD)/views/thc.v $(BUILD)/views/thc.sdc $(BUILD)/views-bad/
+	sed -e '/^  PIN rx0_out_valid$$/,/^  END rx0_out_valid$$/d' -e 's/^  SIZE 190.944 BY/  SIZE 190.8 BY/' \
+	    $(BUILD)/views/thc.lef > $(BUILD)/views-bad/thc.lef
+	cp $(BUILD)/views/thc_ss.lib $(BUILD)/views-bad/thc_ff.lib
+	cp $(BUILD)/views/thc_ss.lib $(BUILD)/views-bad/thc_ss.lib
+	touch $(BUILD)/views-bad/thc.spef
+	tclsh scripts/views_check.tcl $(BUILD)/views-bad $(BUILD)/final.def > $(BUILD)/views-bad/check.log; test $$? -eq 1
+	grep "FAIL thc.spef present and not empty" $(BUILD)/views-bad/check.log
+	grep "FAIL LEF size 190.8 x" $(BUILD)/views-bad/check.log
+	grep "FAIL pin rx0_out_valid of the DEF missing from the LEF" $(BUILD)/views-bad/check.log
+	grep "FAIL clk to rx0_out_valid" $(BUILD)/views-bad/check.log
+
+# the committed copies of the abstract and the timing views
+views-commit: $(VIEW_FILES)
+	cp $(BUILD)/views/thc.lef $(BUILD)/views/thc_ss.lib $(BUILD)/views/thc_ff.lib views/
+
 validate:
 	signoff validate signoff/thc.toml
 
@@ -109,18 +150,20 @@ test:
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) utilization utilization-bad vt-share vt-share-bad
 	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad
+	$(MAKE) views views-check views-check-bad
 
 # the whole sign-off from the committed files: the layout to GDS, the sign-off command in every mode and corner, and the
 # project's own checks of what the command does not measure
 # every step runs, and any failure fails the target
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/thc.toml --out build/signoff/run || status=1; \
 	$(MAKE) route-gate || status=1; \
 	$(MAKE) measure measure-bad CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad || status=1; \
 	$(MAKE) equivalence equivalence-bad || status=1; \
+	$(MAKE) views-check views-check-bad || status=1; \
 	exit $$status
 
 ci: test
@@ -128,4 +171,4 @@ ci: test
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean
+.PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean
