@@ -81,12 +81,20 @@ module thc_halfband_interp #(
     end
   end
 
+`ifndef SYNTHESIS
+  // a random start state can look busy, so input is judged only once a reset has been seen, by a flag that only
+  // simulation has
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(in_valid && step != '0))
         else $error("half-band interpolator input while busy");
     end
   end
+`endif
 
   // pre-added symmetric pair and its coefficient
   logic              imaginary;
