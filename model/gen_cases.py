@@ -89,11 +89,11 @@ def write_words(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def read_reference(tx, order, fcw, driver, folder):
+def read_reference(tx, order, fcw, driver, folder, first=0):
     tx_path = folder / "reference_tx.hex"
     ref_path = folder / "reference_r.hex"
     write_words(tx_path, [f"{pack16(x.imag):04x}{pack16(x.real):04x}" for x in tx])
-    subprocess.run([str(driver), "-x", str(order), str(fcw), str(tx_path), str(ref_path)], check=True)
+    subprocess.run([str(driver), "-x", str(order), str(fcw), str(tx_path), str(ref_path), str(first)], check=True)
     words = [int(line, 16) for line in ref_path.read_text().split()]
     tx_path.unlink()
     ref_path.unlink()
@@ -137,8 +137,8 @@ class Case:
             for k in taps:
                 self.read(TAP + 4 * (TAPS * b + k), at)
 
-    def reference(self, driver, folder, order=2, fcw=0):
-        return read_reference(self.tx, order, fcw, driver, folder)
+    def reference(self, driver, folder, order=2, fcw=0, first=0):
+        return read_reference(self.tx, order, fcw, driver, folder, first)
 
     def add_harmonic(self, r, taps, delay, branches=range(BRANCHES), start=0, stop=None):
         """Adds sum(k) taps[b][k] * r[n - delay - k] to the receive branches over samples start..stop."""
@@ -381,6 +381,37 @@ def saturation(driver, work):
     return case
 
 
+def turning(driver, work):
+    case = Case("turning", 12,
+                note="constant transmit word (23552, 23552), NCO_FCW 0x10123457 from boundary 1, m = 7, branches "
+                     "r[n], j r[n - 2] / 2, zero and -r[n - 5] without noise")
+    case.tx[:] = TURNING_WORD
+    # the word written in capture 0 reaches the first transmit sample after the apply edge of boundary 1
+    apply_cycle = case.rx_start + (CAPTURE - 1) * RX_PERIOD + 1
+    first = (apply_cycle - case.tx_start) // TX_PERIOD + 1
+    r = case.reference(driver, work, 2, TURNING_FCW, first)
+    delayed = lambda d: np.concatenate([np.zeros(d, complex), r[:case.n_rx - d]])
+    half = delayed(2)
+    case.harmonic[0] = r[:case.n_rx]
+    case.harmonic[1] = -np.floor((half.imag + 1) / 2) + 1j * np.floor((half.real + 1) / 2)
+    case.harmonic[3] = -delayed(5)
+    case.write(NCO_FCW, TURNING_FCW)
+    case.write(CTRL, ctrl(ADAPT, m=7))
+    for capture in range(1, case.captures + 1):
+        case.read(UPDATE, at(capture))
+        case.read_taps(at(capture))
+    return case
+
+
+def check_turning(case, folder):
+    """The taps of the last read must be zero on the branch with no input and nonzero on the others."""
+    taps = [int(line[16:24], 16) for line in (folder / "ops.hex").read_text().split()
+            if int(line[8:10], 16) == READ and int(line[12:16], 16) >= TAP][-BRANCHES * TAPS:]
+    for b in range(BRANCHES):
+        nonzero = sum(word != 0 for word in taps[TAPS * b:TAPS * (b + 1)])
+        assert (nonzero == 0) == (b == 2), (case.name, b, nonzero)
+
+
 def range_bottom(driver, work):
     case = Case("range", 7, delay=0, seed=16, note="D = 0 with the harmonic at tap 0 and delay steering on")
     standard_tx(case)
@@ -492,11 +523,13 @@ STEER_SECOND = 0.85
 STEER_RATIOS = [(5, 20), (7, 19), (9, 18), (11, 17), (14, 31), (21, 20), (23, 19), (25, 18), (27, 17)]
 UNEVEN_GAINS = [0.054, 0.0077, 0.0033, 1.27]
 ORDER3_BURST_DB = 9
+TURNING_WORD = 23552 + 23552j
+TURNING_FCW = 0x10123457
 
 
 def planned_cases():
-    recipes = [workload, order3, delay_steps, steer_ratio, nco_steer, saturation, range_bottom, range_top, cold_start,
-               midwrite, converge, uneven]
+    recipes = [workload, order3, delay_steps, steer_ratio, nco_steer, saturation, turning, range_bottom, range_top,
+               cold_start, midwrite, converge, uneven]
     for cycles in range(12):
         for delay in (4, 100):
             recipes.append(lambda driver, work, cycles=cycles, delay=delay: offset(driver, work, cycles, delay))
@@ -559,6 +592,8 @@ def main():
             if args.only and case.name not in args.only:
                 continue
             case.save(out / case.name, driver, figures=case.name == "workload")
+            if case.name == "turning":
+                check_turning(case, out / case.name)
             cases.append(case)
             print(f"{case.name}: {case.captures} captures, {len(case.ops)} ops")
     if not args.only:

@@ -115,7 +115,8 @@ static uint32_t pack(thc_complex value)
     return ((uint32_t)(value.im & 0xffff) << 16) | (uint32_t)(value.re & 0xffff);
 }
 
-static int reference_mode(int order, uint32_t fcw, const char *input, const char *output)
+/* the word takes effect from transmit sample first on, as after a write that applies at a boundary */
+static int reference_mode(int order, uint32_t fcw, long first, const char *input, const char *output)
 {
     long count;
     wide_word *tx = read_hex(input, 8, &count);
@@ -126,7 +127,7 @@ static int reference_mode(int order, uint32_t fcw, const char *input, const char
     for (long t = 0; t < count; t++) {
         thc_complex r[2];
 
-        thc_reference_step(&path, unpack(tx[t].word[0]), order, fcw, r);
+        thc_reference_step(&path, unpack(tx[t].word[0]), order, t < first ? 0 : fcw, r);
         fprintf(file, "%08x\n%08x\n", pack(r[0]), pack(r[1]));
     }
     fclose(file);
@@ -172,7 +173,7 @@ static int run_op(thc_model *model, bus_op *op, long number)
 static void usage(void)
 {
     fprintf(stderr, "usage: thc_run [-f] [-u] [-t TRACE] [-l LANES] [-n REPLAY] CASE_DIR\n"
-                    "       thc_run -x ORDER FCW TX_HEX REF_HEX\n");
+                    "       thc_run -x ORDER FCW TX_HEX REF_HEX [FIRST]\n");
     exit(2);
 }
 
@@ -189,8 +190,9 @@ int main(int argc, char **argv)
     const char *folder;
     int status = 0;
 
-    if (argc == 6 && strcmp(argv[1], "-x") == 0)
-        return reference_mode(atoi(argv[2]), (uint32_t)strtoul(argv[3], NULL, 0), argv[4], argv[5]);
+    if ((argc == 6 || argc == 7) && strcmp(argv[1], "-x") == 0)
+        return reference_mode(atoi(argv[2]), (uint32_t)strtoul(argv[3], NULL, 0), argc == 7 ? atol(argv[6]) : 0,
+                              argv[4], argv[5]);
 
     while ((option = getopt(argc, argv, "ft:l:n:u")) != -1) {
         switch (option) {

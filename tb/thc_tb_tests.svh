@@ -232,7 +232,6 @@
   // saturation case, then full-scale traffic in bypass, then two references that saturate the adaptation
   task automatic test_saturation();
     logic [31:0] taps [4][8];
-    logic [31:0] line;
     logic [31:0] want;
     initial_reset();
     run_case("saturation");
@@ -265,26 +264,7 @@
 
     // a full-scale reference turning by 0.79 rad a sample saturates R in both directions at LAMBDA_M = 7, and its
     // frequency word reaches every sine table entry within 120 transmit samples
-    tone_setup("turning reference", 32'h5c00_5c00, 1'b0, 32'h1012_3457, 12);
-    for (int n = 0; n < n_rx; n++) begin
-      case_rx[n][31:0] = tone_sample(n);
-      line = tone_sample(n - 2);
-      case_rx[n][63:32] = pack_word(-round_shift(part_im(line), 1), round_shift(part_re(line), 1));
-      case_rx[n][95:64] = '0;
-      line = tone_sample(n - 5);
-      case_rx[n][127:96] = pack_word(saturate(-part_re(line), 16), saturate(-part_im(line), 16));
-    end
-    tone_run(32'h0000_0702, 32'h1012_3457, 12, taps);
-    for (int b = 0; b < 4; b++) begin
-      int nonzero;
-      nonzero = 0;
-      for (int k = 0; k < 8; k++)
-        nonzero += taps[b][k] != 0;
-      if (b == 2 && nonzero != 0)
-        fail($sformatf("case %s: branch 2 has %0d nonzero taps with zero input", case_name, nonzero));
-      if (b != 2 && nonzero == 0)
-        fail($sformatf("case %s: branch %0d never adapted", case_name, b));
-    end
+    run_case("turning");
   endtask
 
   // both range cases, then STATUS write-1-to-clear on the RANGE bit they leave set
