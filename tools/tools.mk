@@ -90,6 +90,20 @@ sim: $(BUILD)/sim/files.f
 
 .PHONY: sim
 
+# the first interpolator alone: strobes before any reset go unjudged, and one strobe while busy after the reset must fire
+# the assertion, so the run must fail with exactly that message
+INTERP_SIM = $(POPPY_SIM) --top thc_interp_tb tb/interp/thc_interp_tb.sv rtl/thc_clock_gate.sv rtl/thc_multiplier.sv \
+    rtl/thc_halfband_interp.sv tb/models/ICGx1_ASAP7_75t_L.v
+
+interp-assert-bad:
+	mkdir -p $(BUILD)/sim
+	$(INTERP_SIM) > $(BUILD)/sim/interp_assert_bad.log 2>&1; test $$? -eq 1
+	grep -q "^interp: done" $(BUILD)/sim/interp_assert_bad.log
+	awk '/^interp: busy input/ { armed = 1 } /half-band interpolator input while busy/ { fired++; early += !armed } \
+	    END { exit !(fired == 1 && early == 0) }' $(BUILD)/sim/interp_assert_bad.log
+
+.PHONY: interp-assert-bad
+
 include tools/netsim.mk
 
 include tools/views.mk
