@@ -150,6 +150,7 @@ test:
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) utilization utilization-bad vt-share vt-share-bad
 	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad
+	$(MAKE) interp-assert-bad
 	$(MAKE) views views-check views-check-bad
 
 # the whole sign-off from the committed files: the layout to GDS, the sign-off command in every mode and corner, and the
