@@ -5,15 +5,17 @@ set block [ord::get_db_block]
 write_abstract_lef -bloat_occupied_layers $results/views-work/thc.lef
 
 # the supply pins on M9
-# the abstract blocks the whole of M9, pins included, so that obstruction is cut into the area between and around the
-# straps to leave the parent room to join them
+# the abstract blocks the whole of M9, pins included, so that obstruction is cut into the area between the straps,
+# with each strap's column left open to the die edge, so that the parent's straps can run onto the pins
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set straps {}
+set columns {}
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getName] eq "M9"} { lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+            if {[[$box getTechLayer] getName] eq "M9"} { lappend columns [list [$box xMin] [$die yMin] [$box xMax] [$die yMax]] }
         }
     }
 }
@@ -28,7 +30,7 @@ set rects {}
 set open {}
 foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
     set taken {}
-    foreach strap $straps {
+    foreach strap $columns {
         lassign $strap x0 y0 x1 y1
         if {$x0 <= $left && $x1 >= $right} { lappend taken [list $y0 $y1] }
     }
