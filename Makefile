@@ -124,6 +124,18 @@ views-check-bad: $(VIEW_FILES)
 views-commit: $(VIEW_FILES)
 	cp $(BUILD)/views/thc.lef $(BUILD)/views/thc_ss.lib $(BUILD)/views/thc_ff.lib views/
 
+# the pin and port register tables of the integration reference, from the final layout
+doc/integration_pins.rst: $(BUILD)/final.odb scripts/pin_table.tcl scripts/read_layout.tcl $(SDC_FILE)
+	PIN_TABLE_FILE=$@ RESULTS_DIR=$(BUILD) openroad -no_init -no_splash -threads 1 -exit scripts/pin_table.tcl \
+	    > $(BUILD)/pin_table.log 2>&1 || { tail -20 $(BUILD)/pin_table.log; exit 1; }
+	grep "^pins:" $(BUILD)/pin_table.log
+
+# the placement coloured by unit, for the README
+doc/images/thc_units.png: $(BUILD)/placed.odb scripts/picture_units.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 PICTURE_FILE=$@ RESULTS_DIR=$(BUILD) \
+	    openroad -no_init -no_splash -gui -threads 1 -exit scripts/picture_units.tcl
+
 validate:
 	signoff validate signoff/thc.toml
 
