@@ -17,12 +17,112 @@ foreach inst [$block getInsts] {
     lappend sram_pins $pin
 }
 
+# clock trunk
+# buffers placed here carry the clock from its pin to the centroid of the lane cells, and the tree is built from the last
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set clock_pin [$block findBTerm [get_full_name [get_property [get_clocks clk] sources]]]
+set pin_box [$clock_pin getBBox]
+set pin_x [$pin_box xCenter]
+set pin_y [$pin_box yCenter]
+
+set lane_count 0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst [$block getInsts] {
+    if {![string match {u_adaptation.u_lane\[*} [string map {\\ {}} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+    incr lane_count
+}
+if {!$lane_count} { error "no lane cells for the clock trunk" }
+set end_x [expr {round($sum_x / $lane_count)}]
+set end_y [expr {round($sum_y / $lane_count)}]
+
+# trunk buffers
+# the trunk runs east just inside the core and then north, with a buffer beside the pin, one at the centroid and as many
+# between as keep each wire within trunk_step
+set trunk_step 200.0
+set start_y [expr {max($pin_y, [$core yMin])}]
+set east [expr {abs($end_x - $pin_x)}]
+set length [expr {$east + abs($end_y - $start_y)}]
+set steps [expr {int(ceil($length / ($trunk_step * $dbu)))}]
+set places {}
+for {set step 0} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $east} {
+        lappend places [list [expr {round($pin_x + ($end_x > $pin_x ? 1 : -1) * $along)}] $start_y]
+    } else {
+        lappend places [list $end_x [expr {round($start_y + ($end_y > $start_y ? 1 : -1) * ($along - $east))}]]
+    }
+}
+
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_net [$block findNet clk]
+set sinks [$clock_net getITerms]
+set trunk_nets [list $clock_net]
+set trunk_buffers {}
+set net $clock_net
+set index 0
+foreach place $places {
+    incr index
+    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer$index]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lassign $place x y
+    $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend trunk_nets $net
+    lappend trunk_buffers $buffer
+}
+
+# sinks onto the trunk's end
+set tap_net $net
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+global_connect
+puts "cts: [join_lane_regions $block] trunk buffers joined a lane region"
+detailed_placement
+foreach buffer $trunk_buffers {
+    $buffer setPlacementStatus FIRM
+    set box [$buffer getBBox]
+    puts [format "cts: trunk %s at (%.2f, %.2f) um" [$buffer getName] \
+        [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
+puts [format "cts: trunk from (%.2f, %.2f) to the lane centroid (%.2f, %.2f) um, %.1f um long, %d buffers" \
+    [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}] [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu}] \
+    [expr {double($length) / $dbu}] [llength $trunk_buffers]]
+
+# wide trunk wires
+# the kit allows M6 and M7 wires of 0.032 and 0.16 um but nothing between, and the router lays a wire of twice the width
+# at the default one, so the trunk takes the wide width with the spacing of its table
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+set_dont_touch [concat [lmap buffer $trunk_buffers { $buffer getName }] [lmap net [lrange $trunk_nets 0 end-1] { $net getName }]]
+
 # clock tree
+# the builder starts from the trunk's end and from the hclk pin, and the nets behind the clock gates must be named too,
+# since a tree on named nets leaves every other net as it stands
+# the gated trees are built first, because the builder balances a net against the delay behind its clock gates only where
+# their trees already stand, and from one call the registers came 230 ps apart
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
+set root_nets [list [$tap_net getName] [get_full_name [get_nets -of_objects [get_property [get_clocks hclk] sources]]]]
 # clock wires are estimated as M5, where the platform default is nearly three times its resistance
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 40 -max_sink_slew 60
+foreach tree_nets [list $gated_nets $root_nets] {
+    clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+        -max_skew 40 -max_sink_slew 60 -clk_nets $tree_nets
+}
 
 # srams on the register tree
 # each macro takes the leaf net of the nearest register that the ungated tree drives, since the leaves behind a clock gate
