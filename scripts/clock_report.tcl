@@ -113,17 +113,31 @@ foreach master $macro_masters {
     }
 }
 if {![llength $macro_pins]} { error "no macro clock pins on clk" }
-lassign [spread [arrivals $macro_pins]] macro_early macro_mean macro_late
-puts [format "clock: %s macros %d insertion %.1f to %.1f ps, mean %.1f ps, reported only" \
+set macro_arrivals [arrivals $macro_pins]
+lassign [spread $macro_arrivals] macro_early macro_mean macro_late
+puts [format "clock: %s macros %d insertion %.1f to %.1f ps, mean %.1f ps" \
     $corner [llength $macro_pins] $macro_early $macro_late $macro_mean]
+
+# every sink
+set sink_arrivals [dict merge $flop_arrivals $macro_arrivals]
+lassign [spread $sink_arrivals] sink_early sink_mean sink_late
+set sink_skew [expr {$sink_late - $sink_early}]
+set order [lsort -real -stride 2 -index 1 $sink_arrivals]
+puts [format "clock: %s all sinks %d insertion %.1f to %.1f ps, mean %.1f ps, clock gates %.1f to %.1f ps" \
+    $corner [dict size $sink_arrivals] $sink_early $sink_late $sink_mean $gate_early $gate_late]
+puts "clock: $corner earliest sink [lindex $order 0], latest [lindex $order end-1]"
 
 # limits
 # clock gates sit above the balanced leaves, so they count for insertion and not for skew
 set late [expr {max($late, $gate_late)}]
 puts [format "clock: %s insertion %.1f ps, limit %s ps" $corner $late $insertion_limit]
 puts [format "clock: %s skew %.1f ps over the flops, limit %s ps" $corner $skew $skew_limit]
+puts [format "clock: %s insertion %.1f ps and skew %.1f ps over all sinks, limits %s and %s ps" \
+    $corner $sink_late $sink_skew $insertion_limit $skew_limit]
 if {$late > $insertion_limit} { fail [format "insertion %.1f ps above %s ps" $late $insertion_limit] }
 if {$skew > $skew_limit} { fail [format "skew %.1f ps above %s ps" $skew $skew_limit] }
+if {$sink_late > $insertion_limit} { fail [format "insertion %.1f ps over all sinks above %s ps" $sink_late $insertion_limit] }
+if {$sink_skew > $skew_limit} { fail [format "skew %.1f ps over all sinks above %s ps" $sink_skew $skew_limit] }
 
 # port registers
 set inputs [get_ports -quiet {tx_* rx*_in_*}]

@@ -35,7 +35,7 @@ vt-share-bad: $(MEASURE_DEF) scripts/vt_share.tcl
 	    > $(MEASURE_DIR)/bad_vt.log 2>&1; test $$? -eq 1
 	grep "^vt: FAIL SLVT share" $(MEASURE_DIR)/bad_vt.log
 
-# insertion delay, skew and port register spread at SS, TT and FF
+# insertion delay, skew over the flops and over all sinks, and port register spread at SS, TT and FF
 clock-tree: $(MEASURE_DEF) scripts/clock_report.tcl
 	mkdir -p $(MEASURE_DIR)
 	status=0; \
@@ -48,14 +48,24 @@ clock-tree: $(MEASURE_DEF) scripts/clock_report.tcl
 
 # a copy with the leaf buffer of most receive output registers mirrored across the core
 # the check runs on estimated parasitics, because a SPEF of the real layout would hide the move
-clock-tree-bad: $(MEASURE_DEF) scripts/clock_report.tcl scripts/move_clock_leaf.tcl
+# a second copy has a delay cell for the leaf buffer of one history sram, which only the figure over all sinks sees
+# it runs on the layout's own SPEF, because the estimates read more than 60 ps over all sinks on the unchanged layout too
+clock-tree-bad: $(MEASURE_DEF) $(MEASURE_DEF:.def=.spef) scripts/clock_report.tcl scripts/move_clock_leaf.tcl \
+    scripts/slow_sram_clock.tcl
 	mkdir -p $(MEASURE_DIR)
 	CLOCK_LEAF_FLOPS='*.u_canceller.out_*' BAD_DEF=$(MEASURE_DIR)/bad_clock.def \
 	    $(MEASURE_RUN) scripts/move_clock_leaf.tcl > $(MEASURE_DIR)/bad_clock_move.log 2>&1
 	grep "^move:" $(MEASURE_DIR)/bad_clock_move.log
 	CLOCK_CORNER=SS CLOCK_SPEF= MEASURE_DEF=$(MEASURE_DIR)/bad_clock.def openroad -no_init -no_splash -exit \
 	    scripts/clock_report.tcl > $(MEASURE_DIR)/bad_clock.log 2>&1; test $$? -eq 1
-	grep "^clock: SS FAIL skew .* above" $(MEASURE_DIR)/bad_clock.log
+	grep "^clock: SS FAIL skew .* ps above" $(MEASURE_DIR)/bad_clock.log
 	grep "^clock: SS FAIL port registers .* from the mean" $(MEASURE_DIR)/bad_clock.log
+	CLOCK_SRAM='*u_history_ram\[3\]*' BAD_DEF=$(MEASURE_DIR)/bad_sram_clock.def \
+	    $(MEASURE_RUN) scripts/slow_sram_clock.tcl > $(MEASURE_DIR)/bad_sram_clock_swap.log 2>&1
+	grep "^slow:" $(MEASURE_DIR)/bad_sram_clock_swap.log
+	CLOCK_CORNER=SS CLOCK_SPEF=$(MEASURE_DEF:.def=.spef) MEASURE_DEF=$(MEASURE_DIR)/bad_sram_clock.def \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(MEASURE_DIR)/bad_sram_clock.log 2>&1; test $$? -eq 1
+	grep "^clock: SS FAIL skew .* over all sinks above" $(MEASURE_DIR)/bad_sram_clock.log
+	! grep "^clock: SS FAIL skew .* ps above" $(MEASURE_DIR)/bad_sram_clock.log
 
 .PHONY: measure measure-bad utilization utilization-bad vt-share vt-share-bad clock-tree clock-tree-bad
