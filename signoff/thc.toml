@@ -64,3 +64,16 @@ scheme = "qualified"
 from = ["u_adaptation.u_registers.bus_rdata", "u_adaptation.u_registers.bus_err"]
 to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp"]
 reason = "read data and error held while the acknowledge is high, loaded in hclk under the synchronized acknowledge"
+
+# hand-off views, written by make views from the routed layout
+[[rebuilt]]
+committed = "views/thc.lef"
+built = "build/thc/views/thc.lef"
+
+[[rebuilt]]
+committed = "views/thc_ss.lib"
+built = "build/thc/views/thc_ss.lib"
+
+[[rebuilt]]
+committed = "views/thc_ff.lib"
+built = "build/thc/views/thc_ff.lib"
