@@ -491,7 +491,9 @@ straps of each net are 5.4 um apart, and the floorplan script checks that the ba
 each net. Static IR drop is at most 2% of the supply on each rail, with 1.5 mW in each macro.
 
 The clock enters at the southwest corner. A trunk on upper layers runs to the centroid of the lane array and feeds a balanced
-tree. Each macro's clock pin takes a leaf buffer of its own, fed from the net above the nearest ungated register leaf,
+tree. It has two BUFx12f buffers, one beside the pin and one at the centroid of the lane cells, and about 185 um of wire
+between them on M6 and M7 at 0.16 um width, the next width that the kit allows above the minimum. The trees behind the
+clock gates are built first, so that the tree from the trunk's end balances each gate against the delay behind it. Each macro's clock pin takes a leaf buffer of its own, fed from the net above the nearest ungated register leaf,
 so that the macro's pin load stays off that leaf. Insertion delay is at most 380 ps and skew at most 60 ps at each corner. The port
 registers are clocked from leaves at one depth below the trunk, ungated, within 25 ps of their mean at SS and FF.
 
