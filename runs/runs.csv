@@ -18,3 +18,8 @@ signoff-3,2026-12-23,3ac258d,sign-off,93932,13969.7,186.62 x 155.52,66.8,18.1,0.
 route-6,2026-12-23,2dc9d5d,eco,94118,13970.6,186.62 x 155.52,66.8,9.9,0.0,,9.1,0,0,"scan enable and test mode trees repaired with the case lifted, 0 slew violators with the case lifted"
 signoff-4,2026-12-23,2dc9d5d,sign-off,94118,13970.6,186.62 x 155.52,66.8,14.8,0.0,,8.3,0,0,"SIGNOFF PASS, 28 checks passed"
 signoff-5,2026-12-23,d958d44,sign-off,94118,13970.6,186.62 x 155.52,66.8,14.8,0.0,,8.3,0,0,"SIGNOFF PASS on the head with its committed configuration, figures equal to signoff-4"
+rtl-diag,2026-12-23,6838360,sign-off rtl check,94118,13970.6,186.62 x 155.52,66.8,,,,,,,"rtl check alone on the layout of 2dc9d5d: 2376 undecided points, all multiplier products and sums"
+route-7,2026-12-23,4f446d7,eco,,,186.62 x 155.52,,10.6,0.0,,8.5,0,0,"RTL without x and unread registers, tree from the pin; 60.0 ps skew over all sinks at SS, over the limit"
+trunk-1,2026-12-23,ac9d86c,eco,94811,14078.3,186.62 x 155.52,67.2,9.1,0.0,,8.1,0,0,"clock trunk on route-6's netlist: SS insertion 333.4 ps and skew 48.9 ps over all sinks, against 297.2 and 56.7"
+route-8,2026-12-23,a8182d7,eco,95619,14166.0,186.62 x 155.52,67.5,7.2,0.0,,7.9,0,0,"new RTL with the trunk; SS insertion 338.4 ps and skew 59.8 ps over all sinks"
+signoff-6,2026-12-23,a8182d7,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"SIGNOFF PASS, 29 checks passed, rebuilt views equal; figures within 2% of the record, which was kept"
