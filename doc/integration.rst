@@ -1,0 +1,215 @@
+===========================
+Pachino-THC integration
+===========================
+
+``thc`` is delivered as one flat hard macro on ASAP7, 190.944 x 159.84 um, with 15 SRAM macros inside. Its signal pins sit
+on the die edges (M4 on the west and east, M5 on the south and north), and its supplies are straps on M9.
+The main clock ``clk`` (678.168 ps) enters at the southwest corner, and the 250 MHz AHB-Lite port on ``hclk`` sits on the
+south edge. The function behind the ports is given in the interface specification (*Pachino-THC interface*).
+
+The SRAMs have typical-only timing and power views, so every timing and power figure below that rests on them is an
+estimate. Each figure names the run or layout it was measured on.
+
+.. image:: images/thc_units.png
+   :width: 480
+   :alt: placement of thc coloured by unit
+
+The picture shows the placement of the route-8 layout (commit a8182d7) coloured by unit (``make doc/images/thc_units.png``): lanes in green,
+capture and history interface in yellow, reference path in cyan, branch cancellers in magenta, correlation, solver and
+steering in red, and the bus slave with its registers and reset synchronizers in dark green. The SRAMs are drawn as
+outlines. Only registers and lane cells carry their unit in the flat netlist, so the other cells take the unit of most of
+their neighbours.
+
+Views
+=====
+
+``make views`` writes every view from the routed layout into ``build/thc/views/``.
+
+.. table:: Views
+
+   ========================  ==============  ================================================================  =========================
+   view                      file            contents                                                          committed
+   ========================  ==============  ================================================================  =========================
+   layout                    ``thc.gds``     merged GDS; the SRAMs have no layout and stay empty cells          no
+   abstract                  ``thc.lef``     outline, pins, obstructions                                       ``views/thc.lef``
+   timing, slow corner       ``thc_ss.lib``  Liberty at SS                                                     ``views/thc_ss.lib``
+   timing, fast corner       ``thc_ff.lib``  Liberty at FF                                                     ``views/thc_ff.lib``
+   netlist                   ``thc.v``       routed netlist                                                    no
+   parasitics                ``thc.spef``    extracted parasitics of the routed layout                         no
+   constraints               ``thc.sdc``     the functional constraints of the final session, resolved         no
+   ========================  ==============  ================================================================  =========================
+
+The timing arcs of the Liberty views that pass through an SRAM are estimates as well.
+
+Pins
+====
+
+Offsets are measured from the lower-left corner of the die along the edge (x on the south and north edges, y on the west
+and east edges) to the pin centre. A bus takes one row with the range of its offsets and the smallest distance between two
+of its pins. The bits of a bus are not placed in index order, so the LEF gives the place of each bit. A bus spread along its
+edge, such as the scan ports, gets one row for each bit.
+
+The clock column names the clock of the registers behind the port in functional mode. ``rst_n`` and ``hresetn`` reach
+registers on both clocks, through the reset synchronizers. ``none`` marks a port without a timed path in functional mode:
+``scan_en`` and ``test_mode``, which are held at 0 there, and ``hburst``, ``hprot`` and ``htrans[0]``, which the slave does
+not read. The table of registers gives the first register behind every input and the last one before every output, with
+its RTL name, from the routed netlist. The timed paths of ``rst_n`` also end at the test bypass gates of the two reset
+synchronizers (``u_bypass``).
+
+.. include:: integration_pins.rst
+
+``clk`` and ``rst_n`` sit next to each other at 11.820 and 11.916 um on the south edge, at the southwest corner. The tables
+come from the layout in ``build/thc`` by ``make doc/integration_pins.rst``, here the route-8 layout of commit a8182d7.
+
+Clock insertion
+===============
+
+The parent's clock budget needs the delay from the ``clk`` pin to the block's clock sinks. The figures below are the rising
+edge of ``clk`` at SS, TT and FF on the route-8 layout (commit a8182d7) with the flow's extracted parasitics, from
+``make clock-tree CLOCK_SPEF=build/thc/final.spef``. The clock runs from the pin through a trunk of two buffers to the
+centroid of the correlation lanes, and from there through the tree.
+
+.. table:: Insertion delay of clk from the pin (ps, route-8 layout)
+
+   ==============================  ====================  ====================  ====================
+   sinks                           SS                    TT                    FF
+   ==============================  ====================  ====================  ====================
+   14,570 flip-flops               278.6 to 338.4        209.7 to 257.9        165.9 to 215.1
+   flip-flops, mean                302.3                 225.1                 182.9
+   50 clock gates                  154.3 to 265.4        114.2 to 195.6        92.1 to 157.1
+   15 SRAM clock pins              302.2 to 330.7        218.8 to 241.8        172.3 to 192.6
+   297 port registers, mean        296.7                 219.0                 176.0
+   port registers from their mean  -9.3 to +12.7         -7.8 to +9.6          -6.9 to +7.6
+   skew over every sink            59.8                  48.2                  49.2
+   ==============================  ====================  ====================  ====================
+
+Skew at SS lies 0.2 ps under the limit of 60 ps. The latest sinks are the capture line registers behind their clock
+gate, and the earliest the transmit registers near the trunk's start. The sign-off's own mean clock arrival at the port
+registers is 287.9 ps at SS, 221.2 ps at TT and 184.3 ps at FF (signoff-6), over its 329 port registers.
+
+The input and output delays of the sample ports count from the mean clock arrival inside the block. The parent must
+therefore clock the registers on its side of these ports about one port register mean later than the edge at the ``clk``
+pin (about 290 ps at SS), or take the difference out of its own budgets. Insertion of ``hclk`` was not measured, because the AHB-Lite budgets
+leave half of its period to each side.
+
+Port budgets
+============
+
+The functional constraints give each port group its share of the clock period outside the block. Every input is driven by
+a BUFx4_ASAP7_75t_L, and every output drives 5 fF. The delays count from the mean clock arrival in the block.
+
+.. table:: Port budgets in functional mode
+
+   ========================================================  =====  =============  ==============  =============================================
+   ports                                                     clock  input delay    output delay    notes
+                                                                    max / min      max / min
+   ========================================================  =====  =============  ==============  =============================================
+   ``tx_*``, ``rx<b>_in_*``                                  clk    270 / 0 ps                     a register within 10 um of the pin
+   ``rx<b>_out_*``                                           clk                   370 / 0 ps      launched from a register within 10 um
+   ``scan_en``, ``test_mode``, ``scan_in[15:0]``             clk    270 / 0 ps                     held at 0 in functional mode
+   ``scan_out[15:0]``                                        clk                   370 / 0 ps
+   ``rst_n``                                                 clk    270 / 0 ps                     reaches the reset synchronizers within one
+                                                                                                   period of the mean clock arrival, no hold
+                                                                                                   check
+   AHB-Lite inputs and ``hresetn``                           hclk   2000 / 0 ps
+   ``hrdata``, ``hreadyout``, ``hresp``                      hclk                  2000 / 0 ps     straight from flip-flops
+   ``scan_in[16]``                                           hclk   270 / 0 ps
+   ``scan_out[16]``                                          hclk                  370 / 0 ps
+   ========================================================  =====  =============  ==============  =============================================
+
+``hresetn`` also releases the fabric reset synchronizer on ``clk``, so that path is bounded to 2,678 ps after the mean
+``hclk`` arrival, with no hold check. Clock uncertainty is 20 ps for setup and 8 ps for hold on ``clk``, and 120 ps and 8 ps
+on ``hclk``. In scan shift both clocks run at 100 MHz, ``scan_en``, ``rst_n`` and ``hresetn`` are held high, and every port
+has 3,000 ps on each side.
+
+Resets
+======
+
+The two resets are independent, and each may be asserted alone, together with the other or during a transfer.
+
+.. table:: Reset rules
+
+   ===========  ============================  =======================================================================================
+   reset        minimum                       effect
+   ===========  ============================  =======================================================================================
+   ``rst_n``    low for two ``clk`` periods   asynchronous, active low. Clears the canceller to bypass with taps zero, D zero and
+                (1.36 ns)                     adaptation off, through a three-stage synchronizer into ``clk`` and a two-stage one
+                                              into ``hclk``. AHB-Lite transfers end with ERROR while the core is in reset.
+   ``hresetn``  low at one rising edge of     synchronous to ``hclk``, active low. Resets the bus interface at once and the
+                ``hclk``                      ``clk`` end of the handshake through a three-stage synchronizer. The canceller keeps
+                                              running with its configuration.
+   ===========  ============================  =======================================================================================
+
+Every flip-flop outside the synchronizers is reset synchronously, because the ASAP7 scan flip-flop has no asynchronous
+reset, so both clocks must run while a reset is released. The synchronous resets last at least three ``clk`` cycles and two
+``hclk`` cycles after the release. A sequence from power-up is:
+
+1. Start ``clk`` and ``hclk``, and hold ``test_mode`` and ``scan_en`` low.
+2. Assert ``rst_n`` and ``hresetn`` for at least their minimum lengths.
+3. Release both. The bus interface takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises and inserts wait
+   states until the ``clk`` end is out of reset.
+4. A transfer in the two or three ``hclk`` cycles after ``rst_n`` rises gets either ERROR or OKAY after wait states, and
+   every later one gets OKAY.
+
+Scan
+====
+
+The block has 17 scan chains of 14,648 flip-flops in all, stitched by placement. No chain mixes clocks. The reset
+synchronizers are not scanned, and ``test_mode`` bypasses them.
+
+.. table:: Scan chains (route-8 layout)
+
+   ==========  =====  ==========  ========================================
+   chains      clock  flip-flops  ports
+   ==========  =====  ==========  ========================================
+   0 to 15     clk    910 or 911  ``scan_in[0..15]``, ``scan_out[0..15]``
+   16          hclk   84          ``scan_in[16]``, ``scan_out[16]``
+   ==========  =====  ==========  ========================================
+
+Chains 3, 7, 11 and 15 hold 911 flip-flops and the other chains on ``clk`` hold 910. The order of every chain is in
+``chains.txt``, which the scan stitching writes next to the layout. ``scan_en`` high shifts every chain, and the clock gates
+open on it. Shift is timed at 100 MHz on both clocks, where sign-off run signoff-6 found +394.0 ps of setup slack at SS.
+The scan flush bench passed on all 17 chains of the same layout.
+
+Power
+=====
+
+The supplies are vertical M9 straps, 1.6 um wide and 10.8 um apart on each net, with the two nets interleaved: 17 for VDD
+and 18 for VSS (the table of supply pins above). They run from 2.151 to 157.689 um, over the whole core.
+
+.. table:: Supply figures at SS (0.63 V), power and ir checks of signoff-6
+
+   ==============================================  ================  ================
+   figure                                          VDD               VSS
+   ==============================================  ================  ================
+   power at the workload                           137.1 mW          137.1 mW
+   current                                         218 mA            218 mA
+   static drop in the block, ideal supplies        11.29 mV (1.79%)  9.43 mV (1.50%)
+   limit                                           12.6 mV (2%)      12.6 mV (2%)
+   left to the parent's grid                       1.31 mV (0.21%)   3.17 mV (0.50%)
+   ==============================================  ================  ================
+
+The power is that of the sign-off's workload test (51.3 us in functional mode) at SS, and 84.1 mW of it is in the 15
+SRAMs, which rests on their typical views and the assumed macro power, so it is an estimate. The current is the power
+divided by the supply. The block's drop was computed with every M9 strap held at the supply, so the parent's drop up to the
+straps adds to it, and the parent's grid must stay within the remainder on each rail. On VDD that remainder is only 1.31 mV, because the block's worst point, at (69.6, 119.6) um
+in the lane channel beside the SRAM clock buffers, already drops 11.29 mV.
+
+Keep-outs
+=========
+
+The LEF obstructs M1 to M8 over the whole die, and M9 everywhere except the supply straps, so nothing of the parent routes
+over the block. Each strap's column is left open on M9 up to the die edge, so a parent strap on M9 can run onto it, and the
+straps can also be reached from above through V9. Signal pins are reached from outside the die edge on their own layer.
+
+What was not checked
+====================
+
+* The SRAM timing and power views are typical only, so SRAM paths, power and IR drop are estimates.
+* IR drop is static, with the M9 straps as ideal supplies. Dynamic drop and electromigration at the straps were not judged.
+* The drc check ran on 64 of the die's 320 windows, and 51,974 markers in rules that the kit's stock blocks break too were
+  not judged (signoff-6). Four more seeds on the same GDS are recorded with the runs.
+* The SRAMs have no layout, so the GDS and the layout checks take them as their LEF pins.
+* Insertion delay of ``hclk`` was not measured.
+* Scan capture and fault coverage were not checked. The flush checks shifting alone, in zero delay.
+* The views were not read back into a parent, and no parent-level timing was run with them.
