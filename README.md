@@ -6,84 +6,122 @@ high-band receive branches of a 5G handset transceiver. It is one flat macro on 
 exponentially weighted RLS over 256-sample captures, solved by dichotomous coordinate descent, and the delay and NCO
 frequency of the reference follow the taps.
 
-<img src="doc/images/thc_routed.png" width="480" alt="routed layout of thc">
+<img src="doc/images/thc_units.png" width="480" alt="placement of thc coloured by unit">
 
-The picture shows the routed layout of run route-6 (made by `make doc/images/thc_routed.png`), with its M4 and M5 wires:
-the 14 256x32 macros in the north band with the correlation lanes in the channels between them, and the 128x64
-correlation macro in the middle. `doc/images/thc_placed.png` shows the same floorplan after placement.
+The picture shows the placement of run route-8 (made by `make doc/images/thc_units.png`) coloured by unit, over the
+outlines of the macros: the correlation lanes in green in the channels between the 14 256x32 macros of the north band,
+the capture and history interface in yellow, the reference path in cyan, the branch cancellers in magenta, the
+correlation, solver and steering in red around the 128x64 macro, and the bus slave in dark green.
+`doc/images/thc_placed.png` and `doc/images/thc_routed.png` show the earlier route-6 layout.
 
 ## Status
 
-The block is signed off: the whole sign-off run signoff-4 (`signoff run signoff/thc.toml --record`, in the `func` and
-`shift` modes at SS, TT and FF) ended with `SIGNOFF PASS`, 28 checks passed, on the layout built from commit 2dc9d5d.
-Its configuration held the allowance for the three unread AHB inputs, which was committed only later, in c25daa2. Run
-signoff-5 repeated the whole sign-off on commit d958d44, with that configuration committed and the same layout, and
-ended with `SIGNOFF PASS` and the same figures (`runs/signoff-5.txt`).
-`signoff/pending` is empty. The run record is `runs/signoff-4.rst`, with the summary lines of the report in
-`runs/signoff-4.txt`.
+The block is signed off. The whole sign-off run signoff-6 (in the `func` and `shift` modes at SS, TT and FF) ended with
+`SIGNOFF PASS`, 29 checks passed, on the layout built from commit a8182d7, with the committed hand-off views equal to
+fresh ones. Its main figures lay within 2% of the record of signoff-4 in `runs/signoff.csv`, which was kept, so the
+record check of a whole run compares against it. `signoff/pending` and `tb/pending` are empty. The record is
+`runs/signoff-6.rst`, with the summary lines of the report in `runs/signoff-6.txt`.
 
-The RTL is frozen at commit 3ac258d; the RTL itself last changed in 7f4a5b2, where the test bypass of the reset
-synchronizers became a kit gate because the first whole sign-off run traced `rst_n` into the synchronous resets. After
-the freeze an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with the
-freeze at 1.2 to 1 from 62.5% starting utilization after the scan swap (63% rounded up to whole rows and tracks): core
-186.624 x 155.52 um, die 190.944 x 159.84 um, die area 30,520 um2.
+Release 1.0 is described below. The RTL was frozen at 3ac258d and changed once after the freeze, in c3a8a80 and
+5a5e923 (run rtl-1), for a review of the signed-off block: the steering unit's read of `steer_ratio` and the solver's
+log write now have defined values in every state, so that equivalence proves with every x free, and the RTL no longer
+holds the 160 register bits below the rounding bits of the lane sums and the harmonic products, which nothing reads
+and synthesis already removed. The interpolator's busy assertion now judges only states after a reset (simulation
+only; the netlist is unchanged). The outline is fixed at 1.2 to 1 from 62.5% starting utilization after the scan swap:
+core 186.624 x 155.52 um, die 190.944 x 159.84 um, die area 30,520 um2.
 
 ## Targets and results
 
-The figures come from run signoff-4 on commit 2dc9d5d, unless the last column names another run. The SRAM views are
+The figures come from run signoff-6 on commit a8182d7 unless the last column names another run. The SRAM views are
 typical only, so every timing and power figure that rests on them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 678.168 ps at SS | setup +14.8 ps at SS, +141.5 ps at TT, +178.4 ps at FF | signoff-4 |
-| hold | met at every corner | +24.3 ps at SS, +14.0 ps at TT, +8.3 ps at FF | signoff-4 |
-| scan shift at 100 MHz | met | setup +417.6 ps at SS, hold +8.3 ps at FF | signoff-4 |
-| placed cells | about 85,000 | 94,118 with taps, tree and repair (82,688 synthesized) | signoff-4 |
+| main clock | 678.168 ps at SS | setup +11.9 ps at SS, +163.0 ps at TT, +195.7 ps at FF | signoff-6 |
+| accumulator group | inside the main clock | setup +85.3 / +252.9 / +343.0 ps, hold +33.5 / +18.7 / +10.4 ps at SS / TT / FF | signoff-6 |
+| hold | met at every corner | +22.6 ps at SS, +12.5 ps at TT, +7.3 ps at FF | signoff-6 |
+| scan shift at 100 MHz | met | setup +394.0 ps at SS, hold +7.3 ps at FF | signoff-6 |
+| placed cells | about 85,000 | 95,619 with taps, tree and repair (83,444 synthesized) | signoff-6 |
 | lane count | 2 to 8, nearest 85,000 cells | 6 | trial-lanes |
-| core utilization | 63% at the start | 62.5% at the start, 66.8% routed | signoff-4 |
-| outline | 1.2 to 1 | core 186.624 x 155.52 um | signoff-4 |
-| SLVT share | at most 28% | 19.8% of standard cells (own check) | route-6 |
-| clock insertion delay | at most 380 ps per corner | 287.6 / 213.8 / 173.7 ps at SS / TT / FF (own check) | route-6 |
-| clock skew | at most 60 ps per corner | 47.1 / 35.9 / 31.5 ps over the flops (own check) | route-6 |
-| port registers | within 25 ps of their mean | -7.8 to +15.9 ps at SS (own check) | route-6 |
-| clock pin slew | at most 60 ps at TT | 28.7 ps | signoff-4 |
-| static IR drop | at most 2% | 1.46% (9.2 mV) | signoff-4 |
-| power at SS | none | 135.0 mW, 84.1 mW of it the 1.5 mW assumed in each SRAM | signoff-4 |
-| router and deck violations | none | 0 and 0 | signoff-4 |
-| samples per output on each branch | at most 12 cycles | 12 | signoff-4 bench |
-| cycles between tap updates | at most 3,072 | 3,072 | signoff-4 bench |
-| receive latency | at most 6 cycles | 4 | signoff-4 bench |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | signoff-4 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | signoff-4 |
+| core utilization | 63% at the start | 62.5% at the start, 67.5% routed | signoff-6 |
+| outline | 1.2 to 1 | core 186.624 x 155.52 um, die 30,520 um2 (goal at most 30,521) | signoff-6 |
+| SLVT share | at most 28% | 20.6% of standard cells (own check) | route-8 |
+| clock insertion delay | at most 380 ps per corner | 338.4 / 257.9 / 215.1 ps at SS / TT / FF over every sink (own check) | route-8 |
+| clock skew | at most 60 ps per corner | 59.8 / 48.2 / 49.2 ps over every sink, flops and macro pins (own check) | route-8 |
+| clock gates | none | arrival 154.3 to 265.4 / 114.2 to 195.6 / 92.1 to 157.1 ps (own check) | route-8 |
+| port registers | within 25 ps of their mean | -9.3 to +12.7 ps at SS, -6.9 to +7.6 ps at FF (own check) | route-8 |
+| clock pin slew | at most 60 ps at TT | 26.9 ps | signoff-6 |
+| static IR drop | at most 2% | 1.79% (11.3 mV) on VDD, 1.50% on VSS | signoff-6 |
+| power at SS | none | 137.1 mW, of it 84.1 mW in the 15 SRAMs | signoff-6 |
+| router and deck violations | none | 0 and 0 | signoff-6 |
+| samples per output on each branch | at most 12 cycles | 12 | signoff-6 bench |
+| cycles between tap updates | at most 3,072 | 3,072 | signoff-6 bench |
+| receive latency | at most 6 cycles | 4 | signoff-6 bench |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | signoff-6 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | signoff-6 |
 
 The own checks (utilization, SLVT share, clock tree) read the final DEF with the flow's extracted parasitics, since
-the sign-off command does not report these figures per corner. Their numbers for route-6 are those of signoff-4's
-layout.
+the sign-off command does not report these figures per corner; route-8 is the layout of signoff-6. The clock runs from
+the southwest pin through a trunk of two buffers on M6 and M7 to the centroid of the lanes, and then through the tree
+(run trunk-1). On the same netlist the tree from the pin gave 60.0 ps of skew over every sink at SS (route-7), over the
+limit, against 59.8 ps with the trunk.
+
+## Hand-off views
+
+`make views` writes every view from the routed layout into `build/thc/views/`; the abstract and both timing views are
+committed in `views/`, and every whole sign-off run compares them with fresh ones. `doc/integration.rst` is the
+reference for chip integration: pins, clock insertion, port budgets, resets, scan, supplies and keep-outs.
+
+| view | file | make target | committed |
+|---|---|---|---|
+| layout | `thc.gds` | `make views` (from `make gds`) | no |
+| abstract | `thc.lef` | `make views` | `views/thc.lef` |
+| timing at SS (0.63 V, 100 C) | `thc_ss.lib` | `make views` | `views/thc_ss.lib` |
+| timing at FF | `thc_ff.lib` | `make views` | `views/thc_ff.lib` |
+| netlist | `thc.v` | `make views` (from `make eco`) | no |
+| parasitics | `thc.spef` | `make views` (from `make eco`) | no |
+| constraints | `thc.sdc` | `make views` | no |
+
+Every figure of the views that rests on the SRAMs' typical-only timing and power views is an estimate. The C model
+is in `model/` and the run records in `runs/`; both go with the hand-off as they are.
+
+## Release 1.0
+
+Release 1.0 is cut from the commit tagged `v1.0`: from a clean checkout of it, `make signoff` and then `signoff run
+signoff/thc.toml --release` (with its own `--out`) must both end with `SIGNOFF PASS`, with nothing open in
+`signoff/pending` or `tb/pending`. The release record is written after those runs.
 
 ## Known weaknesses
 
-- The sign-off rtl check passes, but 2,377 of its 44,810 compare points rest on 20,000 random cycles rather than a
-  proof. The own equivalence check proves the routed netlist (about 30 s) under stated assumptions: `scan_en` held at
-  0, glitches and crossings not checked, and an x in the RTL taken as any value. The RTL has such an x where the
-  steering block reads `steer_ratio` past the end of the vector in a state that no reset reaches, and in the default
-  arms of several case statements.
-- The second mutant draw (`--seed 2`) catches 27 of 30 and 19 of 20; its four survivors (a lane add while idle, the
-  history wrap flag, the correlation set bit, a decimator reset) were judged to change nothing at the ports. The
-  default draw leaves survivors 10, 17, 90, 95, 97, 100 and 102, which simulations of the mutated design showed to
-  change nothing at the ports under the interface's reset rules (`runs/mutants-1.rst`); 17 was judged in zero delay only.
-- The assertion in `thc_halfband_interp` fires at time 0 from a random start, before any reset has acted.
+- The sign-off rtl check passes, but 2,384 of its 44,810 compare points rest on 20,000 random cycles rather than a
+  proof. They are all products and sums behind the multipliers, whose upper bits its SAT sweep (conflict limit 3,000)
+  cannot decide between the RTL's and the synthesized structure (run rtl-1). The own equivalence check proves the
+  routed netlist in full in about a minute, with every x taken as free, `scan_en` held at 0 and glitches and crossings
+  not checked.
+- Clock skew over every sink at SS is 59.8 ps, 0.2 ps under the limit: the capture line registers behind their clock
+  gate arrive last. The own skew figure rests on the flow's extraction, which the sign-off does not repeat per sink.
+- Twelve mutants survive, seven of the default draw (10, 17, 90, 95, 97, 100, 102) and five of `--seed 2` (6, 13,
+  26, 93, 105); no legal stimulus was found for any (`runs/mutants-2.rst`). 10, 100, 93 (the decimator line shifting
+  during reset) and 90 (`u_interp2.out_valid` without its reset) show only under a core reset of one `clk` edge, which
+  the interface forbids. 17 (inverted clock on the lane 2 sum gate) loads the same value half a cycle early and was
+  judged in zero delay only. 95, 97, 102, 6, 13, 26 and 105 were argued to change no output, without a proof: the
+  sign-off's proofs of them ended undecided, since they take the macros' read data as free.
+- The second draw catches 18 of 20 control mutants, one fewer than the 19 recorded earlier; the earlier list was not
+  kept, so whether the draw changed with the RTL could not be told.
 - A replay after an ADAPT off and on again without a clear subtracts the logged solves again. The overshoot of review
   finding R7 is about 6% at m = 3.
-- The saturation run checks the taps of its full-scale rotating reference only as zero or not zero. The saturation of
-  the lead counter in the register block is not reached, because only streams that break the interface's timing rules
-  reach it.
+- The saturation of the lead counter in the register block is not reached, because only streams that break the
+  interface's timing rules reach it.
 - The reset check's bad input removes the reset of `hreadyout` only. The scan flush checks shifting alone, in zero
-  delay; capture mode and test coverage of faults are not checked.
-- The own clock skew figure counts the flops and leaves out the 50 clock gates, which sit higher in the tree.
+  delay; capture mode and test coverage of faults are not checked. The interpolator's assertion is absent from gate
+  simulation, where the netlist has no such module.
 - The flow's extraction reads lower slews and slightly better hold than sign-off, so the ECO stage keeps 25% of each
-  slew limit and 8 ps of hold in hand. Hold at FF is +8.3 ps at sign-off.
-- The drc check ran on 64 of the die's 320 windows, and 51,974 markers in rules that the kit's stock blocks break too
-  were not judged. IR drop is static, with the M9 pins as ideal supplies.
+  slew limit and 8 ps of hold in hand. Hold at FF is +7.3 ps at sign-off.
+- IR drop is static, with the M9 pins as ideal supplies; on VDD it leaves 1.3 mV of the 2% limit to the parent's grid.
+- The drc check judges 64 of the die's 320 windows a run; four more seeds were run on the GDS of signoff-6
+  to widen the sample. Markers in rules that the kit's stock blocks break too (50,669 in signoff-6) are not judged.
+- The timing views drop the exceptions with `-to`, so `hresetn` keeps a hold arc to `clk` that the constraints make
+  false. The views were not read back into a parent.
 
 ## Building and testing
 
@@ -96,16 +134,18 @@ detailed routing and the ECO stage (`make eco`), the route gate, which fails on 
 extracted slack that `signoff/pending` does not hold open (`make route-gate`, with its bad input), the equivalence check
 of the routed netlist against the RTL (`make equivalence`, with its bad input), `signoff run --early` on the placed DEF,
 the floorplan and scan target check, the utilization and SLVT share checks, the scan flush and the four-state reset
-check, each of the last five with its bad input. On a clean clone with an empty HOME it took 11.4 minutes on this
-machine (layout stages on 8 threads).
+check, the interpolator assertion's bad input (`make interp-assert-bad`), and the hand-off views with their check
+(`make views views-check views-check-bad`), each own check with its bad input. On a clean clone with an empty HOME it
+took 11.4 to 13.1 minutes on this machine before the views were added (layout stages on 8 threads).
 
     make signoff
 
-rebuilds the layout to GDS from the committed files, runs the whole sign-off (`signoff run signoff/thc.toml`, about 30
-minutes and 36 GB), and then the route gate, the utilization, SLVT share and clock tree checks at SS, TT and FF with
-their bad inputs, the netlist simulations and the equivalence check. Every step runs, and any failure fails the target.
-`make model` rebuilds the C model and regenerates the test cases, and `make -C model check` runs the model's own
-convergence checks.
+rebuilds the layout to GDS and the views from the committed files, runs the whole sign-off (`signoff run
+signoff/thc.toml`, 30 to 45 minutes and 36 GB), and then the route gate, the utilization, SLVT share and clock tree
+checks at SS, TT and FF with their bad inputs, the netlist simulations, the equivalence check and the views check.
+Every step runs, and any failure fails the target. `make model` rebuilds the C model and regenerates the test cases,
+and `make -C model check` runs the model's own convergence checks. `make views-commit` copies fresh views into
+`views/` after a layout change, and `make doc/integration_pins.rst` renews the integration reference's pin tables.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools listed in `tools/README.rst`,
 which also says which tool runs each step. All layout scripts are in `flow/`, the constraints in `constraints/`, and the
@@ -114,13 +154,14 @@ database, so a stage can be run again alone.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration reference |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, scan flush and reset benches, macro and cell models |
+| `tb/` | top-level testbench, scan flush, reset and interpolator benches, macro and cell models |
 | `model/` | bit-exact C model, case generator, convergence checks |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout scripts from floorplan to ECO |
+| `flow/` | layout scripts from floorplan to ECO, and the views |
+| `views/` | committed abstract and timing views |
 | `signoff/` | sign-off configuration, locked limits, open items (none) |
 | `scripts/` | own layout checks, route gate, netlist edits for bad inputs, picture |
 | `runs/` | run table and records |
