@@ -16,7 +16,10 @@ correlation, solver and steering in red around the 128x64 macro, and the bus sla
 
 ## Status
 
-The block is signed off. The whole sign-off run signoff-6 (in the `func` and `shift` modes at SS, TT and FF) ended with
+The block is signed off. `make signoff` on a clean checkout of commit 80f094a (run signoff-7) ended with
+`SIGNOFF PASS`, 30 checks passed, with the record check comparing its figures to `runs/signoff.csv`, and every own
+check, the netlist simulations, the equivalence check and the views check passed (`runs/signoff-7.txt`). Its figures
+equal those of signoff-6 below. The whole sign-off run signoff-6 (in the `func` and `shift` modes at SS, TT and FF) ended with
 `SIGNOFF PASS`, 29 checks passed, on the layout built from commit a8182d7, with the committed hand-off views equal to
 fresh ones. Its main figures lay within 2% of the record of signoff-4 in `runs/signoff.csv`, which was kept, so the
 record check of a whole run compares against it. `signoff/pending` and `tb/pending` are empty. The record is
@@ -118,8 +121,8 @@ signoff/thc.toml --release` (with its own `--out`) must both end with `SIGNOFF P
 - The flow's extraction reads lower slews and slightly better hold than sign-off, so the ECO stage keeps 25% of each
   slew limit and 8 ps of hold in hand. Hold at FF is +7.3 ps at sign-off.
 - IR drop is static, with the M9 pins as ideal supplies; on VDD it leaves 1.3 mV of the 2% limit to the parent's grid.
-- The drc check judges 64 of the die's 320 windows a run; four more seeds were run on the GDS of signoff-6
-  to widen the sample. Markers in rules that the kit's stock blocks break too (50,669 in signoff-6) are not judged.
+- The drc check judges 64 of the die's 320 windows a run; four more seeds (2 to 5) were run on the GDS of
+  signoff-6 and passed, 64 windows each, which need not be disjoint (`runs/drc-seeds.rst`). Markers in rules that the kit's stock blocks break too (50,669 in signoff-6) are not judged.
 - The timing views drop the exceptions with `-to`, so `hresetn` keeps a hold arc to `clk` that the constraints make
   false. The views were not read back into a parent.
 
