@@ -138,8 +138,9 @@ extracted slack that `signoff/pending` does not hold open (`make route-gate`, wi
 of the routed netlist against the RTL (`make equivalence`, with its bad input), `signoff run --early` on the placed DEF,
 the floorplan and scan target check, the utilization and SLVT share checks, the scan flush and the four-state reset
 check, the interpolator assertion's bad input (`make interp-assert-bad`), and the hand-off views with their check
-(`make views views-check views-check-bad`), each own check with its bad input. On a clean clone with an empty HOME it
-took 11.4 to 13.1 minutes on this machine before the views were added (layout stages on 8 threads).
+(`make views views-check views-check-bad`), each own check with its bad input. On a clean clone of commit ba85469 with an empty HOME
+it passed in 25.4 minutes on this machine while a whole sign-off ran beside it (layout stages on 8 threads); alone it
+took 11.4 to 13.1 minutes before the views were added.
 
     make signoff
 
