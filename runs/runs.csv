@@ -25,3 +25,4 @@ route-8,2026-12-23,a8182d7,eco,95619,14166.0,186.62 x 155.52,67.5,7.2,0.0,,7.9,0
 signoff-6,2026-12-23,a8182d7,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"SIGNOFF PASS, 29 checks passed, rebuilt views equal; figures within 2% of the record, which was kept"
 drc-seeds,2026-12-24,a8182d7,sign-off drc,95619,14166.0,186.62 x 155.52,67.5,,,,,,0,"drc check with seeds 2 to 5 on the GDS of signoff-6, 64 of 320 windows each, all passing"
 signoff-7,2026-12-24,80f094a,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"make signoff on a clean checkout: SIGNOFF PASS, 30 checks passed with the record compared to signoff-4; own checks, equivalence and views check pass"
+release-1,2026-12-24,80f094a,sign-off release,95619,14166.0,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"signoff run --release on a clean checkout after make signoff: SIGNOFF PASS, 30 checks passed"

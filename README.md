@@ -90,9 +90,11 @@ is in `model/` and the run records in `runs/`; both go with the hand-off as they
 
 ## Release 1.0
 
-Release 1.0 is cut from the commit tagged `v1.0`: from a clean checkout of it, `make signoff` and then `signoff run
-signoff/thc.toml --release` (with its own `--out`) must both end with `SIGNOFF PASS`, with nothing open in
-`signoff/pending` or `tb/pending`. The release record is written after those runs.
+Release 1.0 is commit 80f094a, tagged `v1.0`. From a clean checkout of it, `make signoff` (run signoff-7) and then
+`signoff run signoff/thc.toml --release --out build/signoff/release` both ended with `SIGNOFF PASS`, 30 checks
+passed, with nothing open in `signoff/pending` and no `tb/pending` (`runs/release-1.rst`, report lines in
+`runs/release-1.txt`). The commits after the tag add only run records and documents. What remains open at release is
+listed under known weaknesses.
 
 ## Known weaknesses
 
