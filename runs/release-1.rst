@@ -17,13 +17,13 @@ the release bars. Both ended with ``SIGNOFF PASS``. ``signoff/pending`` holds no
 
 .. table:: Runs of the release
 
-   ===============================  =========  ===============  ===========================================
-   run                              time       verdict          note
-   ===============================  =========  ===============  ===========================================
-   ``make signoff`` (signoff-7)     88 min     ``SIGNOFF PASS`` record compared; own checks, equivalence and
-                                                                views check pass
-   ``signoff run --release``        39 min     ``SIGNOFF PASS`` 30 checks passed, figures as signoff-6
-   ===============================  =========  ===============  ===========================================
+   ===============================  =========  ================  ===========================================
+   run                              time       verdict           note
+   ===============================  =========  ================  ===========================================
+   ``make signoff`` (signoff-7)     88 min     ``SIGNOFF PASS``  record compared; own checks, equivalence and
+                                                                 views check pass
+   ``signoff run --release``        39 min     ``SIGNOFF PASS``  30 checks passed, figures as signoff-6
+   ===============================  =========  ================  ===========================================
 
 The times include a drc seed run and the test command, which ran beside them. Its figures equal those of signoff-6:
 setup +11.9 ps and hold +7.3 ps, 137.1 mW, 1.79% IR drop, 95,619 placed cells. The report's summary lines are in
