@@ -5,7 +5,9 @@ Design review
 The plan of the canceller was reviewed before design work by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each
 finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Findings
-R14 to R17 came from a second review of the adaptation and bus rules and were fixed before the RTL was written.
+R14 to R17 came from a second review of the adaptation and bus rules and were fixed before the RTL was written. Findings
+from E1 on came from a review of the release 1.1 change, against the requirements, the specification and the release 1.0
+RTL.
 
 A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
 test or run named in its row passes. The README lists which ones pass at the current commit.
@@ -77,4 +79,12 @@ test or run named in its row passes. The README lists which ones pass at the cur
           one that answers OKAY loses writes.                   active the slave answers ERROR, and in the two or
                                                                 three ``hclk`` cycles after ``rst_n`` rises either
                                                                 answer is allowed.
+   E1     Setting ``ADAPT`` again was to clear the    high      A boundary where ``ADAPT`` applies as 1 after 0 is    bench runs ``converge`` (cases
+          adaptation at its boundary and discard the            handled as one with a delay step: the due solve       ``restart_m3`` and ``restart_m4``, gaps of
+          solve due there. With a gap of one                    applies, then the clear. Only the next state of the   1, 2, 3 and 10 at m = 3 and 4) and
+          boundary the solves of two recorded                   clear register changes, with no new flip-flop.        ``delay_steps`` (case ``restart_step``);
+          captures are lost, against the rule that                                                                    run rtl-2; the 1.0 rule as a fault of the
+          recorded captures are still processed, and                                                                  1.1 sign-off
+          gating that result reaches 80 registers
+          (D, NCO word, update counters, status).
    =====  ==========================================  ========  ====================================================  ===========================================

@@ -114,7 +114,7 @@ Bits not named read as zero and ignore writes. Every other offset is unmapped.
    bits     field        reset  function
    =======  ===========  =====  ======================================================================================
    0        BYPASS       1      the outputs equal the inputs; applies to the next sample
-   1        ADAPT        0      record captures and adapt the taps
+   1        ADAPT        0      record captures and adapt the taps; a change from 0 to 1 clears the adaptation
    2        DELAY_STEER  0      let the steering unit step D
    3        NCO_STEER    0      let the steering unit correct the NCO word
    4        ORDER        0      0: second harmonic, 1: third harmonic
@@ -125,11 +125,14 @@ Bits not named read as zero and ignore writes. Every other offset is unmapped.
 Register timing
 ---------------
 
-Every field except ``BYPASS`` and ``STATUS`` is staged and applies at the next apply edge (one cycle after the edge that
-samples receive sample ``256c - 1``). A write of ``DELAY`` or ``NCO_FCW``, a write of ``CTRL`` that changes ``ORDER`` or ``LAMBDA_M``, and a
-write of 1 to ``CTRL.CLEAR`` each clear the adaptation at that boundary. Taps, D, the NCO word, ``UPDATE`` and the ``STATUS`` bits
-change only at apply edges, so a read between two boundaries is stable. A write that reaches the main clock domain in the cycle of an
-apply edge takes effect at that boundary or the next; the order is free.
+Every field except ``BYPASS`` and ``STATUS`` is staged and applies at the next apply edge (one cycle after the edge that samples
+receive sample ``256c - 1``). A write of ``DELAY`` or ``NCO_FCW``, a write of ``CTRL`` that changes ``ORDER`` or ``LAMBDA_M``, and
+a write of 1 to ``CTRL.CLEAR`` each clear the adaptation at that boundary. ``ADAPT`` clears it at the boundary where it applies as
+1 after applying as 0, and the solve due there still applies. Only the applied value counts, so a write that sets ``ADAPT`` and
+one that clears it again before the next boundary cause no clear. Taps, D, the NCO word, ``UPDATE`` and the ``STATUS`` bits change
+only at apply edges, so a read between two boundaries is stable. A write that reaches the main clock domain in the cycle of an
+apply edge takes effect at that boundary or the next, and so does the clear that a change of ``ADAPT`` in it causes; the order is
+free.
 
 A delay step at the ends of the range: with D = 0 and the peak at tap 0, or with D = 1,023 and the peak at tap 7, D and the taps stay,
 and ``STATUS.RANGE`` is set. ``UPDATE`` still counts the update.

@@ -215,7 +215,7 @@ the lanes read the other set. Capture c is recorded if all of these hold at its 
 A recorded capture c is processed by the lanes during capture c + 1 and solved during capture c + 2, and its taps apply at
 boundary c + 3. With fewer than six lanes, see `Fewer lanes`_. Boundary 0 has no apply edge, so capture 0 is never recorded and
 staged values first apply at ``A_1``. When ``ADAPT`` is cleared, captures already recorded are still processed and their taps
-still apply.
+still apply, unless ``ADAPT`` is set again at the next boundary (see `Clears and restarts`_).
 
 Correlation entries
 -------------------
@@ -344,13 +344,23 @@ reasons:
 
 * software wrote ``DELAY`` or ``NCO_FCW``, changed ``ORDER`` or ``LAMBDA_M`` in a write of ``CTRL``, or wrote 1 to ``CTRL.CLEAR``;
   the taps stay as they are, and the solve that would have applied at this boundary is discarded;
-* the steering unit made a delay step; the taps, D and F of that solve apply.
+* the steering unit made a delay step; the taps, D and F of that solve apply;
+* ``ADAPT`` applies as 1 at this boundary after applying as 0 at the one before (a restart); the taps, D and F of the solve
+  due here apply, as at a delay step.
 
 After a write of ``NCO_FCW`` or a change of ``ORDER`` by software, G becomes the first reference index made only of new harmonic samples, so no
 capture is recorded from the old reference. After a software write of D, G is unchanged, and the rule ``256c - D >= G`` keeps the
 capture unit from reading history that was never written.
 
 When software writes and the steering unit steps at the same boundary, the software write wins and the step is discarded.
+A software write at the boundary where ``ADAPT`` is set again discards the solve due there in the same way.
+
+While ``ADAPT`` is 0 no capture is recorded, but the solves of the captures recorded before still apply. The first capture after
+a restart is therefore recorded with taps that already hold every logged step. The clear at the restart empties the log, and the
+solve of this capture replays nothing and its writeback stores ``R = S32 * 2^m``. With six lanes, a restart at the boundary
+after the one where ``ADAPT`` applied as 0 discards the pass of the last capture recorded before, and a later restart loses
+none. The rule follows the value that applies at the boundary, not the writes. A write that sets ``ADAPT`` and another that
+clears it before the next boundary change nothing, unlike a change of ``ORDER`` or ``LAMBDA_M``. Release 1.0 lacks this clear.
 
 Fewer lanes
 -----------
