@@ -1,6 +1,30 @@
+PYTHON ?= python3
+
+# release 1.0 is built by the flow, release 1.1 by a functional ECO on the routed layout of 1.0
+# the ECO's RTL, bench, model and cases are one patch, applied to a copy with its own design file
+RELEASE ?= 1.0
+ECO_BUILD := build/thc-1.1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/thc-1.1.patch
+ifeq ($(RELEASE),1.1)
+BUILD := $(ECO_BUILD)
+DESIGN_JSON := $(ECO_BUILD)/design.json
+ECO_BASE := build/thc
+SIGNOFF_CONFIG := signoff/thc-1.1.toml
+SIGNOFF_OUT := build/signoff/run-1.1
+VIEWS_DIR := views-1.1
+NETSIM_CHAINS := $(ECO_BASE)/chains.txt
+else
 DESIGN_JSON ?= design.json
 BUILD ?= build/thc
-PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/thc.toml
+SIGNOFF_OUT := build/signoff/run
+VIEWS_DIR := views
+endif
+
+# the registers whose next state the patch changes, by instance and data pin
+ECO_CONE_ARGS = --register 'u_adaptation.u_registers.clear$$_SDFF_PP0_/D' \
+    --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' --lef '$(PLATFORM_DIR)/lef/fakeram7_*.lef'
 
 export DESIGN_NAME := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -122,7 +146,7 @@ views-check-bad: $(VIEW_FILES)
 
 # the committed copies of the abstract and the timing views
 views-commit: $(VIEW_FILES)
-	cp $(BUILD)/views/thc.lef $(BUILD)/views/thc_ss.lib $(BUILD)/views/thc_ff.lib views/
+	cp $(BUILD)/views/thc.lef $(BUILD)/views/thc_ss.lib $(BUILD)/views/thc_ff.lib $(VIEWS_DIR)/
 
 # the pin and port register tables of the integration reference, from the final layout
 doc/integration_pins.rst: $(BUILD)/final.odb scripts/pin_table.tcl scripts/read_layout.tcl $(SDC_FILE)
@@ -165,23 +189,79 @@ test:
 	$(MAKE) interp-assert-bad
 	$(MAKE) views views-check views-check-bad
 
-# the whole sign-off from the committed files: the layout to GDS, the sign-off command in every mode and corner, and the
-# project's own checks of what the command does not measure
+# the whole sign-off of one release from the committed files: the layout to GDS, the sign-off command in every mode
+# and corner, and the project's own checks of what the command does not measure
+# the clock report is judged on the sign-off's own parasitics, and given on the flow's beside them
 # every step runs, and any failure fails the target
-signoff:
-	$(MAKE) gds views
+RELEASE_CHECKS_1.0 = interp-assert-bad
+RELEASE_CHECKS_1.1 = interp-assert-bad harmonic-assert-bad eco-lef eco-clock-bad eco-except-bad
+
+whole-signoff:
+	$(MAKE) RELEASE=$(RELEASE) gds views
 	status=0; \
-	signoff run signoff/thc.toml --out build/signoff/run || status=1; \
-	$(MAKE) route-gate || status=1; \
-	$(MAKE) measure measure-bad CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
-	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad || status=1; \
-	$(MAKE) equivalence equivalence-bad || status=1; \
-	$(MAKE) views-check views-check-bad || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) route-gate || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) measure measure-bad CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) scan-flush scan-flush-bad reset-x reset-x-bad || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) equivalence equivalence-bad || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) views-check views-check-bad || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) $(RELEASE_CHECKS_$(RELEASE)) || status=1; \
 	exit $$status
+
+# release 1.0 alone, as it was signed off
+signoff-1.0:
+	$(MAKE) RELEASE=1.0 whole-signoff
+
+# release 1.1: the 1.0 layout, the ECO on it, and the sign-off of the result
+signoff:
+	$(MAKE) RELEASE=1.0 gds views eco-source
+	$(MAKE) RELEASE=1.1 whole-signoff
+
+# the patched copy of the RTL, bench, model and cases, and its design file
+ECO_SOURCES := $(shell find rtl tb model tests -type f 2>/dev/null) design.json
+
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(ECO_BUILD)/design.json: $(ECO_SRC)/.patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC) $@
+
+eco-source: $(ECO_BUILD)/design.json
+
+# the ECO of release 1.1 from the committed files
+eco-1.1:
+	$(MAKE) RELEASE=1.0 eco eco-source
+	$(MAKE) RELEASE=1.1 eco
+
+# the 1.1 abstract equals the committed 1.0 one, since the ECO keeps pins, outline and obstructions
+eco-lef: $(ECO_BUILD)/views/thc.lef
+	cmp $< views/thc.lef
+
+# a copy of the 1.1 layout with one clock wire moved, which the comparison of clock nets must refuse
+eco-clock-bad: $(ECO_BUILD)/final.odb
+	awk '/^NETS/ { nets = 1 } nets && /USE CLOCK/ { clock = 1 } clock && !done && /\+ ROUTED/ { sub(/\( [0-9]+/, "( 1"); done = 1 } 1' \
+	    $(ECO_BUILD)/final.def > $(ECO_BUILD)/bad_clock.def
+	$(PYTHON) scripts/eco_splice.py --patched build/thc/final.def --compare $(ECO_BUILD)/bad_clock.def \
+	    > $(ECO_BUILD)/bad_clock.log; test $$? -eq 1
+	grep "FAIL 1 of .* clock nets differ, 0 added" $(ECO_BUILD)/bad_clock.log
+
+# a copy of the 1.1 configuration without the removed gate among the frozen exceptions, which must be refused
+eco-except-bad: $(ECO_BUILD)/final.odb
+	sed '/^except = /s/"_087825_", *//' signoff/thc-1.1.toml > $(ECO_BUILD)/bad_except.toml
+	! cmp -s signoff/thc-1.1.toml $(ECO_BUILD)/bad_except.toml
+	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/eco_except.txt $(ECO_BUILD)/bad_except.toml > $(ECO_BUILD)/bad_except.log; \
+	    test $$? -eq 1
+	grep "_087825_ removed by the ECO but not excepted" $(ECO_BUILD)/bad_except.log
 
 ci: test
 
 clean:
 	rm -rf $(BUILD)
 
+
+.PHONY: whole-signoff signoff-1.0 eco-source eco-1.1 eco-lef eco-clock-bad eco-except-bad
 .PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean
