@@ -7,6 +7,9 @@ LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export POST_REPAIR_TCL = tools/hooks/post_repair.tcl
 
+ifeq ($(RELEASE),1.1)
+include tools/eco.mk
+else
 # synthesis
 $(BUILD)/synth.v: $(RTL) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(BUILD)
@@ -47,6 +50,7 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb flow/setup.tcl flow/fill.tcl flow/route.tc
 $(BUILD)/final.odb: $(BUILD)/routed.odb flow/setup.tcl flow/fill.tcl flow/eco.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log; exit 1; }
 	grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log
+endif
 
 # equivalence of the synthesized and the routed netlist with the RTL
 EQUIVALENCE_BUDGET ?= 900
@@ -107,3 +111,4 @@ interp-assert-bad:
 include tools/netsim.mk
 
 include tools/views.mk
+include tools/eco_bench.mk

@@ -1,0 +1,47 @@
+# release 1.1: the patched RTL is synthesized whole, and its changed registers' cones are copied into the 1.0 netlist
+# and layout, because a whole resynthesis moves every multiplier
+$(BUILD)/resynth/synth.v: $(RTL) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(GATESYN) --run-record $(@D)/synth.run.json tools/synth.tcl $(@D) $(TOP) constraints/func.sdc $(RTL) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+
+# the synthesized 1.0 netlist with the cones copied in, which the equivalence of the layout is proved against
+$(BUILD)/synth.v: $(BUILD)/resynth/synth.v $(ECO_BASE)/synth.v scripts/eco_cone.py
+	$(PYTHON) scripts/eco_cone.py --new $< --old $(ECO_BASE)/synth.v --out $@ $(ECO_CONE_ARGS) > $(BUILD)/eco_synth.log
+	grep "cells added" $(BUILD)/eco_synth.log
+
+# the same cones against the routed 1.0 netlist, as an edit of the layout
+$(BUILD)/eco_cone.tcl: $(BUILD)/resynth/synth.v $(ECO_BASE)/final.odb scripts/eco_cone.py
+	$(PYTHON) scripts/eco_cone.py --new $< --old $(ECO_BASE)/final.v --out $(BUILD)/eco_routed.v --tcl $@ $(ECO_CONE_ARGS) \
+	    > $(BUILD)/eco_cone.log
+	grep "cells added" $(BUILD)/eco_cone.log
+
+$(BUILD)/base.odb: $(ECO_BASE)/final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+# edit, placement and repair of the new cells, with every other cell locked
+$(BUILD)/patched.odb: $(BUILD)/base.odb $(BUILD)/eco_cone.tcl flow/setup.tcl flow/eco_patch.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/eco_patch.log flow/eco_patch.tcl > /dev/null || { grep -h "^eco:" $(BUILD)/eco_patch.log; exit 1; }
+	grep -h "^eco:" $(BUILD)/eco_patch.log
+
+# the changed nets routed in a scratch session that holds the clock nets
+$(BUILD)/rerouted.def: $(BUILD)/patched.odb flow/eco_lefs.tcl flow/eco_route.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/eco_route.log flow/eco_route.tcl > /dev/null || { grep -h "^eco:\|^route:" $(BUILD)/eco_route.log; exit 1; }
+	grep -h "^eco:\|^route:" $(BUILD)/eco_route.log
+
+$(BUILD)/spliced.def: $(BUILD)/rerouted.def scripts/eco_splice.py
+	$(PYTHON) scripts/eco_splice.py --patched $(BUILD)/patched.def --routed $< --out $@ > $(BUILD)/eco_splice.log
+	cat $(BUILD)/eco_splice.log
+
+$(BUILD)/spliced.odb: $(BUILD)/spliced.def flow/eco_lefs.tcl flow/eco_spliced.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/eco_spliced.log flow/eco_spliced.tcl > /dev/null || { tail -20 $(BUILD)/eco_spliced.log; exit 1; }
+
+# the final database, checked whole, and every clock net's wiring compared with 1.0
+$(BUILD)/final.odb: $(BUILD)/spliced.odb $(BUILD)/synth.v flow/setup.tcl flow/eco_finish.tcl scripts/eco_splice.py scripts/eco_except.py \
+    $(SIGNOFF_CONFIG)
+	$(LAYPNR_RUN) -log $(BUILD)/eco.log flow/eco_finish.tcl > /dev/null || { grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log; exit 1; }
+	grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log
+	$(PYTHON) scripts/eco_splice.py --patched $(ECO_BASE)/final.def --compare $(BUILD)/final.def || { rm $@; exit 1; }
+	$(PYTHON) scripts/eco_except.py $(BUILD)/eco_except.txt $(SIGNOFF_CONFIG) || { rm $@; exit 1; }
