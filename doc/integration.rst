@@ -64,28 +64,40 @@ come from the layout in ``build/thc`` by ``make doc/integration_pins.rst``, here
 Clock insertion
 ===============
 
-The parent's clock budget needs the delay from the ``clk`` pin to the block's clock sinks. The figures below are the rising
-edge of ``clk`` at SS, TT and FF on the route-8 layout (commit a8182d7) with the flow's extracted parasitics, from
-``make clock-tree CLOCK_SPEF=build/thc/final.spef``. The clock runs from the pin through a trunk of two buffers to the
-centroid of the correlation lanes, and from there through the tree.
+The parent's clock budget needs the delay from the ``clk`` pin to the block's clock sinks. The clock runs from the pin
+through a trunk of two buffers to the centroid of the correlation lanes, and from there through the tree. The figures
+below are the rising edge of ``clk`` at SS, TT and FF on the layout of release 1.0 (commit 80f094a).
 
-.. table:: Insertion delay of clk from the pin (ps, route-8 layout)
+The signed-off figures rest on the parasitics that the sign-off extracted from this layout in the release run
+release-1, read by ``make clock-tree CLOCK_SPEF_DIR=build/signoff/release/parasitics``, which takes ``SS.spef``,
+``TT.spef`` and ``FF.spef`` from that folder for the three corners. The sign-off sets via resistances that the flow's
+own extraction does not, and it extracts the layout once with the kit's single set of rules, so the three files hold
+the same parasitics. The figures on the flow's extraction (``make clock-tree-flow``, on ``build/thc/final.spef``) are
+given beside the signed-off ones and are not judged against the limits.
 
-   ==============================  ====================  ====================  ====================
-   sinks                           SS                    TT                    FF
-   ==============================  ====================  ====================  ====================
-   14,570 flip-flops               278.6 to 338.4        209.7 to 257.9        165.9 to 215.1
-   flip-flops, mean                302.3                 225.1                 182.9
-   50 clock gates                  154.3 to 265.4        114.2 to 195.6        92.1 to 157.1
-   15 SRAM clock pins              302.2 to 330.7        218.8 to 241.8        172.3 to 192.6
-   297 port registers, mean        296.7                 219.0                 176.0
-   port registers from their mean  -9.3 to +12.7         -7.8 to +9.6          -6.9 to +7.6
-   skew over every sink            59.8                  48.2                  49.2
-   ==============================  ====================  ====================  ====================
+.. table:: Insertion delay of clk from the pin (ps, layout of release 1.0)
 
-Skew at SS lies 0.2 ps under the limit of 60 ps. The latest sinks are the capture line registers behind their clock
-gate, and the earliest the transmit registers near the trunk's start. The sign-off's own mean clock arrival at the port
-registers is 287.9 ps at SS, 221.2 ps at TT and 184.3 ps at FF (signoff-6), over its 329 port registers.
+   ==============================  ==============  ==============  ==============  ==============  ==============  ==============
+   sinks                           SS sign-off     SS flow         TT sign-off     TT flow         FF sign-off     FF flow
+   ==============================  ==============  ==============  ==============  ==============  ==============  ==============
+   14,570 flip-flops               290.1 to 346.2  278.6 to 338.4  222.9 to 270.5  209.7 to 257.9  181.1 to 229.9  165.9 to 215.1
+   flip-flops, mean                311.1           302.3           238.3           225.1           198.1           182.9
+   50 clock gates                  163.4 to 275.5  154.3 to 265.4  127.5 to 209.9  114.2 to 195.6  107.4 to 173.1  92.1 to 157.1
+   15 SRAM clock pins              311.6 to 339.7  302.2 to 330.7  232.2 to 255.1  218.8 to 241.8  187.7 to 207.9  172.3 to 192.6
+   297 port registers, mean        305.7           296.7           232.5           219.0           191.5           176.0
+   port registers from their mean  -8.8 to +11.0   -9.3 to +12.7   -7.6 to +8.6    -7.8 to +9.6    -6.7 to +6.9    -6.9 to +7.6
+   skew over every sink            56.1            59.8            47.6            48.2            48.8            49.2
+   ==============================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The limits are 380 ps of insertion delay and 60 ps of skew at every corner, and the port registers must lie within
+25 ps of their mean. Signed-off skew at SS is 56.1 ps, 3.9 ps under the limit, where the flow's extraction reads
+59.8 ps. The latest sinks are the capture line registers behind their clock gate. The earliest are the transmit
+registers near the trunk's start at SS, and a read register of the first history SRAM at TT and FF. The SRAM clock pins
+lie inside the range of the flip-flops, so the skew over every sink equals the skew over the flip-flops. Every arrival
+in the table is 8 to 16 ps earlier on the flow's extraction than on the sign-off's.
+
+The sign-off's own mean clock arrival at the port registers is 287.9 ps at SS, 221.2 ps at TT and 184.3 ps at FF
+(signoff-6), over its 329 port registers.
 
 The input and output delays of the sample ports count from the mean clock arrival inside the block. The parent must
 therefore clock the registers on its side of these ports about one port register mean later than the edge at the ``clk``

@@ -10,6 +10,15 @@ set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(C
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 60}]
 set port_limit [expr {[info exists ::env(CLOCK_PORT_LIMIT)] ? $::env(CLOCK_PORT_LIMIT) : 25}]
 
+# a folder of parasitics holds one file for each corner, and a missing one fails before anything is read
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+if {$spef ne "" && $spef_dir ne ""} { error "both CLOCK_SPEF and CLOCK_SPEF_DIR are set" }
+if {$spef_dir ne ""} {
+    set spef [file join $spef_dir $corner.spef]
+    if {![file isfile $spef] || ![file readable $spef] || ![file size $spef]} { error "no parasitics for $corner in $spef" }
+}
+
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] 0]
@@ -24,19 +33,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # parasitics
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
+if {$spef ne ""} {
+    read_spef $spef
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} { error "no parasitic annotation report" }
     set unannotated {}
     foreach line [split $annotation \n] { if {[string match " *" $line]} { dict set unannotated [string trim $line] 1 } }
-    if {[dict exists $unannotated clk]} { error "clk has no parasitics in $::env(CLOCK_SPEF)" }
+    if {[dict exists $unannotated clk]} { error "clk has no parasitics in $spef" }
     foreach pin [get_pins -hierarchical -filter "direction == output"] {
         if {[sta::is_clock $pin] && [dict exists $unannotated [get_full_name $pin]]} {
-            error "clock driver [get_full_name $pin] has no parasitics in $::env(CLOCK_SPEF)"
+            error "clock driver [get_full_name $pin] has no parasitics in $spef"
         }
     }
-    puts "clock: $corner parasitics from $::env(CLOCK_SPEF), $missing drivers off the clock unannotated"
+    puts "clock: $corner parasitics from $spef, $missing drivers off the clock unannotated"
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -168,6 +177,12 @@ if {[dict size $outliers]} {
         [dict size $outliers] $port_limit $worst $time [expr {$time - $port_mean}]]
 }
 
+# a report that is not judged prints what is over its limits and passes
+if {[info exists ::env(CLOCK_JUDGE)] && $::env(CLOCK_JUDGE) eq "0"} {
+    foreach text [lrange $failures 0 19] { puts "clock: $corner over the limits, $text" }
+    puts "clock: $corner $def reported, [llength $failures] figures over the limits, not judged"
+    exit 0
+}
 if {[llength $failures]} {
     foreach text [lrange $failures 0 19] { puts "clock: $corner FAIL $text" }
     puts "clock: $corner [llength $failures] failures in $def"
