@@ -25,6 +25,7 @@ endif
 # the registers whose next state the patch changes, by instance and data pin
 ECO_CONE_ARGS = --register 'u_adaptation.u_registers.clear$$_SDFF_PP0_/D' \
     --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' --lef '$(PLATFORM_DIR)/lef/fakeram7_*.lef'
+ECO_HINT_ARGS = --register '\u_adaptation.u_registers.clear'
 
 export DESIGN_NAME := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -188,13 +189,18 @@ test:
 	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad
 	$(MAKE) interp-assert-bad
 	$(MAKE) views views-check views-check-bad
+	$(MAKE) eco-source
+	signoff run signoff/thc-1.1.toml --only lock,design,bench --out build/signoff/test-1.1
+	$(MAKE) RELEASE=1.1 eco route-gate eco-except eco-clock-bad eco-except-bad harmonic-assert-bad
+	$(MAKE) RELEASE=1.1 equivalence
+	$(MAKE) RELEASE=1.1 views eco-lef views-check
 
 # the whole sign-off of one release from the committed files: the layout to GDS, the sign-off command in every mode
 # and corner, and the project's own checks of what the command does not measure
 # the clock report is judged on the sign-off's own parasitics, and given on the flow's beside them
 # every step runs, and any failure fails the target
 RELEASE_CHECKS_1.0 = interp-assert-bad
-RELEASE_CHECKS_1.1 = interp-assert-bad harmonic-assert-bad eco-lef eco-clock-bad eco-except-bad
+RELEASE_CHECKS_1.1 = interp-assert-bad harmonic-assert-bad eco-lef eco-clock-bad eco-except eco-except-bad
 
 whole-signoff:
 	$(MAKE) RELEASE=$(RELEASE) gds views
@@ -202,6 +208,7 @@ whole-signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) route-gate || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) measure measure-bad CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) macro-timing macro-timing-bad CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) scan-flush scan-flush-bad reset-x reset-x-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) equivalence equivalence-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) views-check views-check-bad || status=1; \
@@ -249,9 +256,13 @@ eco-clock-bad: $(ECO_BUILD)/final.odb
 	    > $(ECO_BUILD)/bad_clock.log; test $$? -eq 1
 	grep "FAIL 1 of .* clock nets differ, 0 added" $(ECO_BUILD)/bad_clock.log
 
+# the frozen table of the 1.1 configuration excepts exactly the logic cells that the ECO stage removed
+eco-except: $(ECO_BUILD)/final.odb
+	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/eco_except.txt signoff/thc-1.1.toml
+
 # a copy of the 1.1 configuration without the removed gate among the frozen exceptions, which must be refused
 eco-except-bad: $(ECO_BUILD)/final.odb
-	sed '/^except = /s/"_087825_", *//' signoff/thc-1.1.toml > $(ECO_BUILD)/bad_except.toml
+	sed '/^except = /s/"_087825_",\? *//' signoff/thc-1.1.toml > $(ECO_BUILD)/bad_except.toml
 	! cmp -s signoff/thc-1.1.toml $(ECO_BUILD)/bad_except.toml
 	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/eco_except.txt $(ECO_BUILD)/bad_except.toml > $(ECO_BUILD)/bad_except.log; \
 	    test $$? -eq 1
@@ -263,5 +274,5 @@ clean:
 	rm -rf $(BUILD)
 
 
-.PHONY: whole-signoff signoff-1.0 eco-source eco-1.1 eco-lef eco-clock-bad eco-except-bad
+.PHONY: whole-signoff signoff-1.0 eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
 .PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the frozen table's exceptions of a sign-off configuration to the cells that the ECO stage removed."""
+"""Hold the frozen table's exceptions of a sign-off configuration to the logic cells that the ECO stage removed."""
 
 import sys
 import tomllib
@@ -9,9 +9,10 @@ removed = []
 with open(removed_list) as source:
     for line in source:
         kind, name = line.split(maxsplit=1)
-        if kind in ("logic", "fill"):
+        # removed fill is no change of placement to the frozen check, which refuses exceptions that match nothing
+        if kind == "logic":
             removed.append(name.strip())
-        elif kind != "net":
+        elif kind not in ("fill", "net"):
             sys.exit(f"eco: FAIL unparsed line in {removed_list}: {line.strip()}")
 with open(config, "rb") as source:
     listed = tomllib.load(source).get("frozen", {}).get("except")

@@ -69,8 +69,8 @@ reason = "read data and error held while the acknowledge is high, loaded in hclk
 [frozen]
 start = "build/thc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_087825_", "FILLER_175_359", "FILLER_177_339", "FILLER_177_361", "FILLER_177_365", "FILLER_178_356"]
-reason = "the ECO removes the gate that drove the clear register and the fill under the new cells"
+except = ["_087825_"]
+reason = "the ECO removes the gate that drove the clear register; the fill that it takes out under the new cells is no change of placement to this check, so it is listed in the run record only"
 
 # the release 1.0 rule for the clear, which the bench must catch
 [[fault]]
