@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--register", action="append", required=True, help="output wire of a changed register")
     parser.add_argument("--wire", default="eco_w")
+    parser.add_argument("--names", help="a stage with named wires, for the name of a register that this one hashes")
     args = parser.parse_args()
 
     new_lines, new_assigns, _ = read(args.new)
@@ -98,6 +99,18 @@ def main():
         renamed[name] = f"{args.wire}[{len(copied)}]"
         copied.append(f"assign {renamed[name]}={text};")
         return renamed[name]
+
+    # a stage without named wires knows a register by the name that an earlier stage assigns to it
+    if args.names and not any(".Q(" + register in line for register in args.register for line in old_lines):
+        with open(args.names) as source:
+            named = source.read()
+        hashed = []
+        for register in args.register:
+            found = re.search(r"assign " + re.escape(register) + r"\s*=\s*(\S+);", named)
+            if not found:
+                sys.exit(f"eco: FAIL no assign of {register} in {args.names}")
+            hashed.append(found.group(1))
+        args.register = hashed
 
     moves = []
     for register in args.register:
