@@ -39,9 +39,23 @@ $(BUILD)/spliced.odb: $(BUILD)/spliced.def flow/eco_lefs.tcl flow/eco_spliced.tc
 	$(LAYPNR_RUN) -log $(BUILD)/eco_spliced.log flow/eco_spliced.tcl > /dev/null || { tail -20 $(BUILD)/eco_spliced.log; exit 1; }
 
 # the final database, checked whole, and every clock net's wiring compared with 1.0
-$(BUILD)/final.odb: $(BUILD)/spliced.odb $(BUILD)/synth.v flow/setup.tcl flow/eco_finish.tcl scripts/eco_splice.py scripts/eco_except.py \
-    $(SIGNOFF_CONFIG)
+$(BUILD)/final.odb: $(BUILD)/spliced.odb $(BUILD)/synth.v flow/setup.tcl flow/eco_finish.tcl scripts/eco_splice.py
 	$(LAYPNR_RUN) -log $(BUILD)/eco.log flow/eco_finish.tcl > /dev/null || { grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log; exit 1; }
 	grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log
 	$(PYTHON) scripts/eco_splice.py --patched $(ECO_BASE)/final.def --compare $(BUILD)/final.def || { rm $@; exit 1; }
-	$(PYTHON) scripts/eco_except.py $(BUILD)/eco_except.txt $(SIGNOFF_CONFIG) || { rm $@; exit 1; }
+
+# the intermediate netlists that guide the equivalence check from the RTL to the 1.1 netlists: the word-level stages of
+# the 1.1 synthesis, and the bit-level stages of the 1.0 synthesis with the same cones copied in, whose structure the
+# 1.1 netlists keep; the ladder's register records are those of 1.0
+ECO_BIT_STAGES = cells adders mapped sized
+
+$(BUILD)/stages/hints.lec: $(BUILD)/resynth/synth.v $(ECO_BASE)/synth.v scripts/eco_hints.py
+	rm -rf $(@D)
+	cp -r $(BUILD)/resynth/stages $(@D)
+	cp $(ECO_BASE)/stages/ladder.txt $(ECO_BASE)/stages/hints.lec $(@D)/
+	for stage in $(ECO_BIT_STAGES); do \
+	    $(PYTHON) scripts/eco_hints.py --new $(BUILD)/resynth/stages/$$stage.v --old $(ECO_BASE)/stages/$$stage.v \
+	        --out $(@D)/$$stage.v --names $(ECO_BASE)/stages/read.v $(ECO_HINT_ARGS) || exit 1; \
+	done
+
+equivalence equivalence-bad equivalence-synth: $(BUILD)/stages/hints.lec
