@@ -214,6 +214,10 @@ foreach scene {slow fast} {
         [new_path_slack max $scene] [new_path_slack min $scene]]
 }
 
+# the holds come off again, since they would keep the supply nets from the global connections of the fill below
+unset_dont_touch $old_cells
+unset_dont_touch [get_nets *]
+
 # cells that the repair added count as new
 foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
