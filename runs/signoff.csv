@@ -15,3 +15,19 @@ thc,setup_slack_ns,0.014763
 thc,synth_cells,82688
 thc,timed_endpoints,60394
 thc,wire_length_um,546478
+thc-1.1,bench_rx_latency_cycles,4
+thc-1.1,bench_sample_cycles,12
+thc-1.1,bench_update_cycles,3072
+thc-1.1,cell_area_um2,14166.5
+thc-1.1,core_area_um2,29023.8
+thc-1.1,die_area_um2,30520.5
+thc-1.1,excepted_endpoints,354
+thc-1.1,exceptions,17
+thc-1.1,hold_slack_ns,0.007295
+thc-1.1,max_delays_ns,4.38115
+thc-1.1,period_ns,0.678168
+thc-1.1,power_mw,137.109
+thc-1.1,setup_slack_ns,0.011909
+thc-1.1,synth_cells,83450
+thc-1.1,timed_endpoints,60394
+thc-1.1,wire_length_um,555066
