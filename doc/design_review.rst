@@ -87,4 +87,17 @@ test or run named in its row passes. The README lists which ones pass at the cur
           recorded captures are still processed, and                                                                  1.1 sign-off
           gating that result reaches 80 registers
           (D, NCO word, update counters, status).
+   E2     Keeping 1.0 as a reverse patch of the 1.1   high      The 1.0 RTL, bench, model, cases, scripts and         make signoff (signoff-9) rebuilds 1.0 and
+          RTL would have the equivalence and rtl                configuration stay. Every change is one patch in      applies the ECO; make signoff-1.0
+          checks and the netlist benches judge the              eco/, applied to a copy with its own design file and  (signoff-10) passes with the 1.0 record
+          1.0 netlist against the 1.1 RTL and bench,            build folder.                                         compared
+          and fail.
+   E3     Touching no clock net could not be met or   high      Every clock net is held as special wiring while the   ECO stage (956 clock nets equal, run eco-1)
+          checked: the router moves neighbouring                changed nets are routed, and its wiring is compared   and make eco-clock-bad; clock report at SS,
+          wires, and skew over every sink was 0.2 ps            with 1.0; any difference fails the ECO stage.         TT and FF on 1.1 (signoff-9)
+          under its limit on the flow's extraction.
+   E4     The frozen placement check would fail:      high      Fill is lifted only around the new cells and put      frozen check of signoff/thc-1.1.toml
+          fill covers every free site, the 1.0 ECO              back where they did not land, old cells are locked    (signoff-9), make eco-except and
+          stage recreates all fill, and repair                  and held, and the ECO stage lists the removed logic   eco-except-bad
+          resizes cells.                                        cells for the frozen exceptions.
    =====  ==========================================  ========  ====================================================  ===========================================

@@ -23,7 +23,11 @@ their neighbours.
 Views
 =====
 
-``make views`` writes every view from the routed layout into ``build/thc/views/``.
+``make views`` writes every view from the routed layout into ``build/thc/views/``, and ``make RELEASE=1.1 views``
+those of release 1.1 into ``build/thc-1.1/views/``. Release 1.1 is a functional ECO of the 1.0 layout (seven cells
+added and one removed beside the register block, every clock net and every other cell unchanged), so its abstract
+equals 1.0's byte for byte, and its committed views are in ``views-1.1/``. Its timing views differ from 1.0's by up to
+6.4 ps, since the flow's extraction of 1.1 differs from 1.0's on 1,397 nets after the reroute.
 
 .. table:: Views
 
@@ -95,6 +99,10 @@ The limits are 380 ps of insertion delay and 60 ps of skew at every corner, and 
 registers near the trunk's start at SS, and a read register of the first history SRAM at TT and FF. The SRAM clock pins
 lie inside the range of the flip-flops, so the skew over every sink equals the skew over the flip-flops. Every arrival
 in the table is 8 to 16 ps earlier on the flow's extraction than on the sign-off's.
+
+Release 1.1 holds every clock net of this layout. Read with the parasitics that the sign-off extracted from the 1.1
+layout in run signoff-9, its figures equal those of the table to 0.1 ps (the largest port register offset at TT is
++8.5 ps against +8.6 ps).
 
 The sign-off's own mean clock arrival at the port registers is 287.9 ps at SS, 221.2 ps at TT and 184.3 ps at FF
 (signoff-6), over its 329 port registers.

@@ -2,7 +2,7 @@ eco-1
 =====
 
 The functional ECO of release 1.1 on the routed layout of release 1.0 (``build/thc/final.odb`` of commit 80f094a, the
-layout of signoff-6 and signoff-7), by ``make eco-1.1`` at commit 79a9208. The 1.0 sources stay as they are; the patch
+layout of signoff-6 and signoff-7), by ``make eco-1.1`` at commit c568ab5. The 1.0 sources stay as they are; the patch
 ``eco/thc-1.1.patch`` is applied to a copy in ``build/thc-1.1/src/``, which has its own design file.
 
 Netlist
@@ -78,7 +78,7 @@ list ``build/thc-1.1/eco_except.txt`` keeps the fill.
 Equivalence
 -----------
 
-With the 1.0 synthesis stages as hints, or with none, eqcheck ended undecided on the routed 1.1 netlist (one compare
+With the 1.0 synthesis stages as hints, or with none, the equivalence check ended undecided on the routed 1.1 netlist (one compare
 point of the ladder's first step left open after 900 s, and no relation between the registers). With the word-level
 stages of the 1.1 synthesis and the bit-level ones of 1.0 with the same cone copied in (``scripts/eco_hints.py``), it
 proved ``final.v`` equal to the patched RTL in 74 s, and refuted the bad input.

@@ -1,7 +1,7 @@
 release-1
 =========
 
-Release 1.0 of ``thc`` is commit 80f094a, tagged ``v1.0``. From a clean checkout of it, with the build folder empty,
+Release 1.0 of ``thc`` is commit 80f094a (the repository holds no tag for it). From a clean checkout of it, with the build folder empty,
 ``make signoff`` rebuilt the layout, the GDS and the views from the committed files and ran the whole sign-off and
 the own checks (run signoff-7), and then ``signoff run signoff/thc.toml --release --out build/signoff/release`` ran
 the release bars. Both ended with ``SIGNOFF PASS``. ``signoff/pending`` holds no row, and there is no ``tb/pending``.

@@ -26,3 +26,9 @@ signoff-6,2026-12-23,a8182d7,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0.
 drc-seeds,2026-12-24,a8182d7,sign-off drc,95619,14166.0,186.62 x 155.52,67.5,,,,,,0,"drc check with seeds 2 to 5 on the GDS of signoff-6, 64 of 320 windows each, all passing"
 signoff-7,2026-12-24,80f094a,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"make signoff on a clean checkout: SIGNOFF PASS, 30 checks passed with the record compared to signoff-4; own checks, equivalence and views check pass"
 release-1,2026-12-24,80f094a,sign-off release,95619,14166.0,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"signoff run --release on a clean checkout after make signoff: SIGNOFF PASS, 30 checks passed"
+rtl-2,2026-12-24,0d1bd46,bench,,,,,,,,,,,"1.1 patch: new restart cases fail on the 1.0 clear rule (converge, 44956 failures) and pass on the 1.1 RTL, 12 runs in 15.1 s"
+eco-1,2026-12-24,c568ab5,ECO,95625,14166.5,186.62 x 155.52,67.5,7.2,0.0,,7.9,0,0,"functional ECO on the 1.0 layout: 7 cells added, 1 removed, 5 fill removed, 25 nets rerouted, 956 clock nets equal; flow extraction"
+signoff-8,2026-12-24,4c0f146,sign-off,95625,14166.5,186.62 x 155.52,67.5,11.9,0.0,,7.3,0,0,"first whole 1.1 sign-off with --record: 29 passed, frozen and grid failed and were mended (build/signoff/fix-1.1)"
+signoff-10,2026-12-24,7bc5acc,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"make signoff-1.0 on the 1.0 layout: SIGNOFF PASS, 30 checks passed, record 18 of 18 compared; every own check passed, clock judged on the sign-off's parasitics"
+signoff-9,2026-12-24,7bc5acc,sign-off,95625,14166.5,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"make signoff on a clean checkout, release 1.1 by ECO: SIGNOFF PASS, 32 checks passed with frozen, faults and record; every own check passed"
+release-1.1,2026-12-24,7bc5acc,sign-off release,95625,14166.5,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"signoff run --release of signoff/thc-1.1.toml on the clean checkout after make signoff: SIGNOFF PASS, 32 checks passed"
