@@ -169,8 +169,10 @@ check, the interpolator assertion's bad input (`make interp-assert-bad`), and th
 (`make views views-check views-check-bad`), each own check with its bad input. It then builds release 1.1: the patched
 copy, `signoff run signoff/thc-1.1.toml --only lock,design,bench`, the ECO with its route gate, clock wiring and
 exception checks, the harmonic generator's assertion test, the 1.1 equivalence check and the 1.1 views with their
-check. On a clean clone of commit 7bc5acc with an empty HOME it passed in 32.6 minutes on this machine while a
-whole sign-off and a second layout ran beside it (layout stages on 8 threads); it was not timed alone.
+check. On a clean clone of commit 30fd600 with an empty HOME, through `.ci/run` and with nothing else running, it
+passed in 12.9 minutes on a 15-core machine (layout stages on 8 threads, the equivalence on 4, run ci-1); the views it
+wrote equal the committed ones byte for byte. Earlier, on a clean clone of 7bc5acc, it took 32.6 minutes on another
+machine while a whole sign-off and a second layout ran beside it.
 
 The make targets build release 1.0 unless `RELEASE=1.1` is given, which takes the build folder `build/thc-1.1`, the
 design file of the patched copy and `signoff/thc-1.1.toml`.
