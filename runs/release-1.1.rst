@@ -42,3 +42,8 @@ at SS, TT and FF on the sign-off's parasitics, the solver's timing at the 128x64
 reset check, the equivalence of the routed netlist with the patched RTL, the views check, the abstract's equality with
 1.0's, the harmonic generator's assertion test and the ECO's clock wiring and exception checks, each with its bad input.
 The whole run took 2 h 2 min and the release run 1 h 0 min, with other runs beside them.
+
+On a second machine, ``make signoff`` on a clean checkout of commit 30fd600, which adds only records and documents to
+7bc5acc, ended with ``SIGNOFF PASS``, 32 checks passed with the record compared, and every own check passed, with
+the same slack, clock, power, IR and ECO figures as signoff-9 and views equal to the committed ones (run signoff-11,
+51 minutes alone on 15 cores, ``runs/signoff-11.txt``).

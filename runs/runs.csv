@@ -33,3 +33,4 @@ signoff-10,2026-12-24,7bc5acc,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0
 signoff-9,2026-12-24,7bc5acc,sign-off,95625,14166.5,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"make signoff on a clean checkout, release 1.1 by ECO: SIGNOFF PASS, 32 checks passed with frozen, faults and record; every own check passed"
 release-1.1,2026-12-24,7bc5acc,sign-off release,95625,14166.5,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"signoff run --release of signoff/thc-1.1.toml on the clean checkout after make signoff: SIGNOFF PASS, 32 checks passed"
 ci-1,2026-12-24,30fd600,test,95625,14166.5,186.62 x 155.52,67.5,7.2,0.0,,7.9,0,0,"make test through .ci/run on a clean clone with an empty HOME, alone on 15 cores: passed in 12.9 min; 1.0 and 1.1 views equal the committed ones; flow extraction"
+signoff-11,2026-12-24,30fd600,sign-off,95625,14166.5,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"make signoff on a clean checkout on a second machine, alone: SIGNOFF PASS, 32 checks with frozen, faults and record; every own check passed; every figure as signoff-9; 51 min"

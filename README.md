@@ -26,12 +26,14 @@ solve after a restart replays no logged step (specification, *Clears and restart
 7bc5acc, `make signoff` rebuilt the 1.0 layout, applied the ECO and signed off 1.1 with `signoff/thc-1.1.toml` and
 every own check (run signoff-9), and `signoff run signoff/thc-1.1.toml --release --out build/signoff/release-1.1`
 ended with `SIGNOFF PASS` (run release-1.1). The whole 1.0 sign-off, `make signoff-1.0`, passed again on the same 1.0
-layout with its record compared (run signoff-10). `signoff/pending` and `tb/pending` are empty.
+layout with its record compared (run signoff-10). On a second machine, `make signoff` on a clean checkout of
+30fd600, whose sources are those of 7bc5acc, passed again with every figure of signoff-9 (run signoff-11, 51 minutes
+alone). `signoff/pending` and `tb/pending` are empty.
 
 | release | commit | tag | built by | signed off in |
 |---|---|---|---|---|
 | 1.0 | 80f094a | none | `make gds views` (the flow) | signoff-7 and release-1; again signoff-10 |
-| 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1 |
+| 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1; again signoff-11 |
 
 The 1.1 change is one patch, `eco/thc-1.1.patch`, of the RTL, the C model, the cases and the testbench, which make
 applies to a copy in `build/thc-1.1/src/` with its own design file, so that the 1.0 sources in `rtl/`, `tb/`, `model/`
