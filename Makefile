@@ -1,12 +1,25 @@
 PYTHON ?= python3
 
-# release 1.0 is built by the flow, release 1.1 by a functional ECO on the routed layout of 1.0
-# the ECO's RTL, bench, model and cases are one patch, applied to a copy with its own design file
+# release 1.0 is built by the flow, release 1.1 by a functional ECO on the routed layout of 1.0, and release 1.2 by the
+# flow again from the 1.1 function with the macro clocks gated
+# each later release's RTL change is one patch, applied to a copy of the release before with its own design file
 RELEASE ?= 1.0
 ECO_BUILD := build/thc-1.1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/thc-1.1.patch
-ifeq ($(RELEASE),1.1)
+POWER_BUILD := build/thc-1.2
+POWER_SRC := $(POWER_BUILD)/src
+POWER_PATCH := eco/thc-1.2.patch
+ifeq ($(RELEASE),1.2)
+BUILD := $(POWER_BUILD)
+DESIGN_JSON := $(POWER_BUILD)/design.json
+SIGNOFF_CONFIG := signoff/thc-1.2.toml
+SIGNOFF_OUT := build/signoff/run-1.2
+VIEWS_DIR := views-1.2
+# the clock stage puts each macro's gate on the tree, and the floorplan and the stitching keep every pin of the 1.0 abstract
+export MACRO_CLOCK_GATES := 1
+export PIN_LEF := views/thc.lef
+else ifeq ($(RELEASE),1.1)
 BUILD := $(ECO_BUILD)
 DESIGN_JSON := $(ECO_BUILD)/design.json
 ECO_BASE := build/thc
@@ -164,6 +177,34 @@ doc/images/thc_units.png: $(BUILD)/placed.odb scripts/picture_units.tcl
 validate:
 	signoff validate signoff/thc.toml
 
+# the 1.2 copy of the 1.1 function, whose bench and cases must be those of 1.1 but for added models of kit cells
+$(POWER_SRC)/.patched: $(POWER_PATCH) $(ECO_SRC)/.patched
+	rm -rf $(POWER_SRC)
+	mkdir -p $(POWER_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(POWER_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(POWER_SRC) < $(POWER_PATCH)
+	touch $@
+
+$(POWER_BUILD)/design.json: $(POWER_SRC)/.patched $(ECO_BUILD)/design.json scripts/eco_design.py scripts/bench_same.py
+	$(PYTHON) scripts/bench_same.py $(ECO_SRC) $(POWER_SRC)
+	$(PYTHON) scripts/eco_design.py $(POWER_SRC) $@
+
+power-source: $(POWER_BUILD)/design.json
+
+# a copy of the 1.2 source with one case changed and one bench file added, which the comparison must refuse
+bench-same-bad: $(POWER_BUILD)/design.json
+	rm -rf $(POWER_BUILD)/bad-src
+	cp -r $(POWER_SRC) $(POWER_BUILD)/bad-src
+	case=$$(find $(POWER_BUILD)/bad-src/tests/cases -type f | sort | head -1); echo 0 >> $$case
+	touch $(POWER_BUILD)/bad-src/tb/thc_tb_extra.svh
+	$(PYTHON) scripts/bench_same.py $(ECO_SRC) $(POWER_BUILD)/bad-src > $(POWER_BUILD)/bench_same_bad.log; test $$? -eq 1
+	grep -q "FAIL tests/cases/.* differs" $(POWER_BUILD)/bench_same_bad.log
+	grep -q "FAIL tb/thc_tb_extra.svh added" $(POWER_BUILD)/bench_same_bad.log
+
+# the 1.2 abstract equals the committed 1.0 one, so that 1.2 drops into the same place in the chip
+power-lef: $(POWER_BUILD)/views/thc.lef
+	cmp $< views/thc.lef
+
 # model and generated cases
 model:
 	$(MAKE) -C model
@@ -194,6 +235,11 @@ test:
 	$(MAKE) RELEASE=1.1 eco route-gate eco-except eco-clock-bad eco-except-bad harmonic-assert-bad
 	$(MAKE) RELEASE=1.1 equivalence
 	$(MAKE) RELEASE=1.1 views eco-lef views-check
+	$(MAKE) RELEASE=1.2 power-source bench-same-bad
+	signoff run signoff/thc-1.2.toml --only lock,design,bench --out build/signoff/test-1.2
+	$(MAKE) RELEASE=1.2 eco route-gate
+	$(MAKE) RELEASE=1.2 equivalence
+	$(MAKE) RELEASE=1.2 views power-lef views-check
 
 # the whole sign-off of one release from the committed files: the layout to GDS, the sign-off command in every mode
 # and corner, and the project's own checks of what the command does not measure
@@ -201,6 +247,8 @@ test:
 # every step runs, and any failure fails the target
 RELEASE_CHECKS_1.0 = interp-assert-bad
 RELEASE_CHECKS_1.1 = interp-assert-bad harmonic-assert-bad eco-lef eco-clock-bad eco-except eco-except-bad
+# the harmonic generator of 1.2 is that of the 1.1 copy, which its patch leaves alone
+RELEASE_CHECKS_1.2 = interp-assert-bad harmonic-assert-bad power-lef bench-same-bad
 
 whole-signoff:
 	$(MAKE) RELEASE=$(RELEASE) gds views
@@ -213,6 +261,7 @@ whole-signoff:
 	$(MAKE) RELEASE=$(RELEASE) equivalence equivalence-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) views-check views-check-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) $(RELEASE_CHECKS_$(RELEASE)) || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) power-breakdown || status=1; \
 	exit $$status
 
 # release 1.0 alone, as it was signed off
@@ -220,9 +269,19 @@ signoff-1.0:
 	$(MAKE) RELEASE=1.0 whole-signoff
 
 # release 1.1: the 1.0 layout, the ECO on it, and the sign-off of the result
-signoff:
+signoff-1.1:
 	$(MAKE) RELEASE=1.0 gds views eco-source
 	$(MAKE) RELEASE=1.1 whole-signoff
+
+# release 1.2, the newest: its own layout of the patched 1.1 copy
+signoff:
+	$(MAKE) RELEASE=1.2 power-source
+	$(MAKE) RELEASE=1.2 whole-signoff
+
+# where the power of a signed-off release goes, from the sign-off's instance table and workload activity
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --signoff-out $(SIGNOFF_OUT) --limits signoff/thc.limits.toml \
+	    --out $(BUILD)/power_breakdown.rst
 
 # the patched copy of the RTL, bench, model and cases, and its design file
 ECO_SOURCES := $(shell find rtl tb model tests -type f 2>/dev/null) design.json
@@ -274,5 +333,5 @@ clean:
 	rm -rf $(BUILD)
 
 
-.PHONY: whole-signoff signoff-1.0 eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
+.PHONY: whole-signoff signoff-1.0 signoff-1.1 power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
 .PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean
