@@ -8,11 +8,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # sram clock pins off the tree
 # the tree builder gives macros a tree of their own that runs well ahead of the registers, so their pins wait until the
 # register tree stands and then join its leaves
+# with gated macro clocks each macro's own gate leaves the tree instead, and its output net gets no tree
+set macro_gates [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)}]
 set sram_pins {}
+set macro_nets {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} { error "[$inst getName] clk is not on clk" }
+    if {$macro_gates} {
+        set driver [expr {[$pin getNet] eq "NULL" ? "NULL" : [[$pin getNet] getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "[$inst getName] clk has no clock gate of its own"
+        }
+        lappend macro_nets [[$pin getNet] getName]
+        set pin [[$driver getInst] findITerm CLK]
+    } elseif {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} { error "[$inst getName] clk is not on clk" }
     $pin disconnect
     lappend sram_pins $pin
 }
@@ -113,7 +123,9 @@ set_dont_touch [concat [lmap buffer $trunk_buffers { $buffer getName }] [lmap ne
 # their trees already stand, and from one call the registers came 230 ps apart
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[[$inst findITerm GCLK] getNet] getName]
+    if {$gated_net ni $macro_nets} { lappend gated_nets $gated_net }
 }
 set root_nets [list [$tap_net getName] [get_full_name [get_nets -of_objects [get_property [get_clocks hclk] sources]]]]
 # clock wires are estimated as M5, where the platform default is nearly three times its resistance
@@ -148,14 +160,60 @@ foreach inst [$block getInsts] {
     lappend leaves [list [$box xCenter] [$box yCenter] $net]
 }
 set index 0
+set gate_leaves {}
 foreach pin $sram_pins {
     incr index
-    lassign [$pin getAvgXY] found x y
+    set place_pin $pin
+    if {$macro_gates} {
+        foreach iterm [[[[$pin getInst] findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set place_pin $iterm }
+        }
+    }
+    lassign [$place_pin getAvgXY] found x y
     set best {}
     foreach leaf $leaves {
         lassign $leaf leaf_x leaf_y net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    if {$macro_gates} {
+        # the register strip beside a capture macro is full, and the legalizer keeps a cell of no group out of the lane
+        # regions, so a gate within 10 um of a region joins it at the edge next to its pin
+        set gate [$pin getInst]
+        set gate_x [expr {round($x)}]
+        set gate_y [expr {round($y)}]
+        set width [[$gate getMaster] getWidth]
+        set height [[$gate getMaster] getHeight]
+        set nearest {}
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} continue
+            foreach box [$region getBoundaries] {
+                set inside_x [expr {min(max($gate_x, [$box xMin]), [$box xMax] - $width)}]
+                set inside_y [expr {min(max($gate_y, [$box yMin]), [$box yMax] - $height)}]
+                set distance [expr {abs($inside_x - $gate_x) + abs($inside_y - $gate_y)}]
+                if {$distance < 10 * $dbu && (![llength $nearest] || $distance < [lindex $nearest 0])} {
+                    set nearest [list $distance $group $inside_x $inside_y]
+                }
+            }
+        }
+        # a strong buffer of its own feeds the gate and drives the wire to it, because the gate's clock pin or a long
+        # wire on a tree net slows that net's leaves
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_buffer$index]
+        set net [odb::dbNet_create $block sram_clock$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        if {[llength $nearest]} {
+            lassign $nearest distance group gate_x gate_y
+            $group addInst $gate
+        }
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus PLACED
+        $buffer setLocation $gate_x $gate_y
+        $buffer setPlacementStatus PLACED
+        lappend gate_leaves [list [$buffer findITerm A] $pin [lindex $best 1]]
+        continue
     }
     # a leaf buffer of its own, on the net that feeds the nearest leaf, keeps the macro's pin load off that leaf's registers
     set leaf_buffer [[[lindex $best 1] getFirstOutput] getInst]
@@ -178,6 +236,7 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+if {$macro_gates} { source flow/macro_gates.tcl }
 report_clock_skew
 
 # repair
@@ -195,6 +254,10 @@ foreach scene {slow fast} {
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
+
+# macro gate enables
+if {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)} { set stage cts; source flow/macro_gate_timing.tcl }
+
 report_design_area
 
 write_db $results/cts.odb

@@ -69,4 +69,8 @@ foreach scene {slow fast} {
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
+
+# macro gate enables
+if {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)} { set stage eco; source flow/macro_gate_timing.tcl }
+
 report_design_area

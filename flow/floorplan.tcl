@@ -219,8 +219,32 @@ set south [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* h
 set_io_pin_constraint -pin_names $south -region bottom:12-$die_x2
 
 # east pins stay below the band
-set excludes [list -exclude right:[expr {$band_bottom - 2.0}]-$die_y2]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$excludes
+# a release that must drop into the place of an earlier one takes every pin from that release's abstract instead
+if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
+    set lef [open $::env(PIN_LEF)]
+    set pin_name ""
+    set placed 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} { set pin_name $name }
+        if {[regexp {^  END } $line]} { set pin_name "" }
+        if {$pin_name eq "" || [$block findBTerm $pin_name] eq "NULL"} continue
+        if {[[$block findBTerm $pin_name] getSigType] in {POWER GROUND}} continue
+        regexp {^\s+LAYER (\S+) ;} $line -> layer
+        if {[regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            place_pin -pin_name $pin_name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+            incr placed
+            set pin_name ""
+        }
+    }
+    close $lef
+    set ports [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+    if {$placed != $ports} { error "$placed of $ports pins placed from $::env(PIN_LEF)" }
+    puts "floorplan: $placed pins placed from $::env(PIN_LEF)"
+} else {
+    set excludes [list -exclude right:[expr {$band_bottom - 2.0}]-$die_y2]
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$excludes
+}
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -48,6 +48,9 @@ dict for {group count} $ends {
 puts [format "timing: %-14s %16s  worst %8.1f ps  tns %10.1f ps" all "" [worst_slack -max] [total_negative_slack -max]]
 puts [format "timing: %-14s %16s  worst %8.1f ps  tns %10.1f ps" hold "" [worst_slack -min] [total_negative_slack -min]]
 
+# macro gate enables
+if {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)} { set stage place; source flow/macro_gate_timing.tcl }
+
 set cell_area 0.0
 set cells 0
 foreach inst [$block getInsts] {

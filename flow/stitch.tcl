@@ -78,6 +78,49 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 lappend chains [list hclk [strip_order [dict get $flops_of hclk] $band]]
 
+# scan pins of an earlier abstract
+# a release that must keep the 1.0 abstract reads each scan pin's place from it, and its chains start and end at the
+# flops nearest those pins
+set fixed_pins [dict create]
+if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
+    set lef [open $::env(PIN_LEF)]
+    set pin_name ""
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^  PIN (scan_(in|out)\[\d+\])$} $line -> name]} { set pin_name $name }
+        if {$pin_name ne "" && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            if {$y1 != 0} { error "$pin_name is not on the south edge of $::env(PIN_LEF)" }
+            dict set fixed_pins $pin_name [expr {($x1 + $x2) / 2.0}]
+            set pin_name ""
+        }
+    }
+    close $lef
+    if {[dict size $fixed_pins] != 2 * [llength $chains]} {
+        error "[dict size $fixed_pins] scan pins in $::env(PIN_LEF) for [llength $chains] chains"
+    }
+    proc nearest {flops x} {
+        set best {}
+        foreach flop $flops {
+            set distance [expr {abs([lindex $flop 0] - $x) + [lindex $flop 1]}]
+            if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $flop] }
+        }
+        lindex $best 1
+    }
+    set index 0
+    foreach entry $chains {
+        lassign $entry port names
+        set flops [lmap name $names {
+            set box [[$block findInst $name] getBBox]
+            list [$box xCenter] [$box yCenter] $name
+        }]
+        set first [nearest $flops [expr {round([dict get $fixed_pins "scan_in\[$index\]"] * $dbu)}]]
+        set flops [lsearch -all -inline -not -exact $flops $first]
+        set last [nearest $flops [expr {round([dict get $fixed_pins "scan_out\[$index\]"] * $dbu)}]]
+        set flops [lsearch -all -inline -not -exact $flops $last]
+        lset chains $index 1 [list [lindex $first 2] {*}[strip_order $flops $band] [lindex $last 2]]
+        incr index
+    }
+}
+
 # a chain never ends on the first stage of a synchronizer, whose output would then also drive scan_out
 set synchronizer_first {_sync\.stage\[0\]}
 set index 0
@@ -162,11 +205,15 @@ set index 0
 foreach entry $chains {
     set flops [lindex $entry 1]
     foreach pin [list "scan_in\[$index\]" "scan_out\[$index\]"] name [list [lindex $flops 0] [lindex $flops end]] {
-        set x [expr {double([[[$block findInst $name] getBBox] xCenter]) / $dbu}]
-        # a chain end that lands on another pin moves east in steps of four M5 tracks
-        set x [expr {round($x / 0.048) * 0.048}]
-        while {[llength [lmap other $taken { if {abs($other - $x) < 0.19} { set other } else continue }]]} {
-            set x [expr {$x + 0.192}]
+        if {[dict size $fixed_pins]} {
+            set x [dict get $fixed_pins $pin]
+        } else {
+            set x [expr {double([[[$block findInst $name] getBBox] xCenter]) / $dbu}]
+            # a chain end that lands on another pin moves east in steps of four M5 tracks
+            set x [expr {round($x / 0.048) * 0.048}]
+            while {[llength [lmap other $taken { if {abs($other - $x) < 0.19} { set other } else continue }]]} {
+                set x [expr {$x + 0.192}]
+            }
         }
         lappend taken $x
         place_pin -pin_name [string map {\\ {}} $pin] -layer M5 -location [list $x 0] -pin_size $pin_size -force_to_die_boundary

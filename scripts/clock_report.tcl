@@ -9,6 +9,7 @@ if {[info exists ::env(MEASURE_DEF)]} {
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 380}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 60}]
 set port_limit [expr {[info exists ::env(CLOCK_PORT_LIMIT)] ? $::env(CLOCK_PORT_LIMIT) : 25}]
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60}]
 
 # a folder of parasitics holds one file for each corner, and a missing one fails before anything is read
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
@@ -126,6 +127,15 @@ set macro_arrivals [arrivals $macro_pins]
 lassign [spread $macro_arrivals] macro_early macro_mean macro_late
 puts [format "clock: %s macros %d insertion %.1f to %.1f ps, mean %.1f ps" \
     $corner [llength $macro_pins] $macro_early $macro_late $macro_mean]
+set macro_slews [lmap pin $macro_pins { list [get_full_name $pin] [get_property $pin slew_max] }]
+lassign [lindex [lsort -real -decreasing -index 1 $macro_slews] 0] slowest macro_slew
+# the macros' clock pin slew is held at the typical corner and reported at the others
+if {$corner eq "TT"} {
+    puts [format "clock: %s macros slew up to %.1f ps at %s, limit %s ps" $corner $macro_slew $slowest $slew_limit]
+    if {$macro_slew > $slew_limit} { fail [format "macro clock slew %.1f ps at %s above %s ps" $macro_slew $slowest $slew_limit] }
+} else {
+    puts [format "clock: %s macros slew up to %.1f ps at %s" $corner $macro_slew $slowest]
+}
 
 # every sink
 set sink_arrivals [dict merge $flop_arrivals $macro_arrivals]

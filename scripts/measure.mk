@@ -84,6 +84,10 @@ clock-tree-bad: $(MEASURE_DEF) $(MEASURE_DEF:.def=.spef) scripts/clock_report.tc
 	CLOCK_CORNER=SS CLOCK_SPEF=$(MEASURE_DEF:.def=.spef) CLOCK_SPEF_DIR= MEASURE_DEF=$(MEASURE_DIR)/bad_sram_clock.def \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(MEASURE_DIR)/bad_sram_clock.log 2>&1; test $$? -eq 1
 	grep "^clock: SS FAIL skew .* over all sinks above" $(MEASURE_DIR)/bad_sram_clock.log
+	test -z "$(MACRO_CLOCK_GATES)" || { CLOCK_CORNER=TT CLOCK_SPEF=$(MEASURE_DEF:.def=.spef) CLOCK_SPEF_DIR= \
+	    MEASURE_DEF=$(MEASURE_DIR)/bad_sram_clock.def openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(MEASURE_DIR)/bad_sram_clock_tt.log 2>&1; test $$? -eq 1 && \
+	    grep "^clock: TT FAIL macro clock slew" $(MEASURE_DIR)/bad_sram_clock_tt.log; }
 	! grep "^clock: SS FAIL skew .* ps above" $(MEASURE_DIR)/bad_sram_clock.log
 	rm -rf $(MEASURE_DIR)/bad_spef_dir
 	mkdir -p $(MEASURE_DIR)/bad_spef_dir

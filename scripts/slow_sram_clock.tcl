@@ -14,7 +14,9 @@ if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { error "[$macro getName]
 set buffer [[$net getFirstOutput] getInst]
 
 # a delay cell in its place keeps the names of nets and pins, so the layout's own parasitics still apply
+# a macro's own clock gate becomes the weakest gate instead, which has the same pins
 set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+if {[string match ICG* [[$buffer getMaster] getName]]} { set master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L] }
 puts "slow: [$macro getName] clk on [$net getName], [$buffer getName] from [[$buffer getMaster] getName] to [$master getName]"
 $buffer swapMaster $master
 
