@@ -18,7 +18,7 @@ $(BUILD)/synth.v: $(RTL) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl
 	grep -h "FLOW-040\|PROOF-001" $(BUILD)/synth.log
 
 # layout stages
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl $(PIN_LEF)
 	$(LAYPNR_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null
 
 $(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl
@@ -27,19 +27,19 @@ $(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl
 $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/setup.tcl flow/pdn.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/pdn.log flow/pdn.tcl > /dev/null
 
-$(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/regions.tcl flow/place.tcl $(POST_REPAIR_TCL)
+$(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/regions.tcl flow/place.tcl flow/macro_gate_timing.tcl $(POST_REPAIR_TCL)
 	$(LAYPNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/place.log
 
-$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/setup.tcl flow/regions.tcl flow/stitch.tcl $(POST_REPAIR_TCL)
+$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/setup.tcl flow/regions.tcl flow/stitch.tcl $(PIN_LEF) $(POST_REPAIR_TCL)
 	$(LAYPNR_RUN) -log $(BUILD)/stitch.log flow/stitch.tcl > /dev/null
 	grep -h "^stitch: chain" $(BUILD)/stitch.log
 
-$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/setup.tcl flow/regions.tcl flow/cts.tcl
+$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/setup.tcl flow/regions.tcl flow/cts.tcl flow/macro_gates.tcl flow/macro_gate_timing.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/cts.log
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/grt.tcl
+$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/grt.tcl flow/macro_gate_timing.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/grt.log flow/grt.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/grt.log
 
@@ -47,7 +47,7 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb flow/setup.tcl flow/fill.tcl flow/route.tc
 	$(LAYPNR_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { grep -h "^route:" $(BUILD)/route.log; exit 1; }
 	grep -h "^route:" $(BUILD)/route.log
 
-$(BUILD)/final.odb: $(BUILD)/routed.odb flow/setup.tcl flow/fill.tcl flow/eco.tcl
+$(BUILD)/final.odb: $(BUILD)/routed.odb flow/setup.tcl flow/fill.tcl flow/eco.tcl flow/macro_gate_timing.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log; exit 1; }
 	grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log
 endif
