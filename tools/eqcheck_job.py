@@ -31,14 +31,21 @@ def tie_open_scan_inputs(text):
 
 
 def gate_sram_clock(text):
-    # the bad input: one sram clock moved onto the output of a clock gate, as a wrong leaf of the tree would do
+    # the bad input: one sram clock moved onto the output of a clock gate, as a wrong leaf of the tree would do, or
+    # where every sram has a gate of its own, one sram clock moved off its gate onto clk
     gate = re.search(r"\bICG\w+\s+\S+\s*\([^;]*?\.GCLK\(([^)]+)\)", text)
     macro = re.search(r"\bfakeram7_\w+\s+(\S+)\s*\([^;]*?\.clk\(\s*clk\s*\)", text)
+    if gate and macro:
+        start, end = macro.span()
+        text = text[:start] + re.sub(r"\.clk\(\s*clk\s*\)", f".clk({gate.group(1)})", text[start:end]) + text[end:]
+        print(f"eqcheck_job: bad input, {macro.group(1)} clk on {gate.group(1)}")
+        return text
+    macro = re.search(r"\bfakeram7_\w+\s+(\S+)\s*\([^;]*?\.clk\(([^)]+)\)", text)
     if not gate or not macro:
-        sys.exit("eqcheck_job: no clock gate or no sram on clk to build the bad input from")
+        sys.exit("eqcheck_job: no clock gate or no sram to build the bad input from")
     start, end = macro.span()
-    text = text[:start] + re.sub(r"\.clk\(\s*clk\s*\)", f".clk({gate.group(1)})", text[start:end]) + text[end:]
-    print(f"eqcheck_job: bad input, {macro.group(1)} clk on {gate.group(1)}")
+    text = text[:start] + re.sub(r"\.clk\([^)]+\)", ".clk(clk)", text[start:end]) + text[end:]
+    print(f"eqcheck_job: bad input, {macro.group(1)} clk moved from {macro.group(2).strip()} onto clk")
     return text
 
 

@@ -44,12 +44,13 @@ $(NETSIM_OUT)/reset_bad.v: $(NETSIM_NETLIST) scripts/reset_cut.py
 	$(PYTHON) scripts/reset_cut.py $< $@ --port hreadyout --reset hresetn
 
 RESET_SIM = $(POPPY_NETSIM) --top thc_reset_tb tb/reset/thc_reset_tb.sv
+RESET_MODELS ?= tb/models/ICGx1_ASAP7_75t_L.v tb/models/AND2x2_ASAP7_75t_L.v
 
 reset-x: $(NETSIM_OUT)/cells.v $(NETSIM_NETLIST)
 	$(RESET_SIM) $(NETSIM_OUT)/cells.v $(NETSIM_MACROS) $(NETSIM_NETLIST) > $(NETSIM_OUT)/reset_netlist.log 2>&1 \
 	    || { tail -20 $(NETSIM_OUT)/reset_netlist.log; exit 1; }
 	tail -1 $(NETSIM_OUT)/reset_netlist.log | grep "^RESET PASS"
-	$(RESET_SIM) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AND2x2_ASAP7_75t_L.v $(NETSIM_MACROS) $(RTL) > $(NETSIM_OUT)/reset_rtl.log 2>&1 \
+	$(RESET_SIM) $(RESET_MODELS) $(NETSIM_MACROS) $(RTL) > $(NETSIM_OUT)/reset_rtl.log 2>&1 \
 	    || { tail -20 $(NETSIM_OUT)/reset_rtl.log; exit 1; }
 	tail -1 $(NETSIM_OUT)/reset_rtl.log | grep "^RESET PASS"
 

@@ -66,7 +66,8 @@ equivalence: $(BUILD)/final.odb
 	$(EQUIVALENCE_JOB) --netlist $(BUILD)/final.v --work $(BUILD)/eqcheck $(RTL)
 	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
 
-# the synthesized netlist with one sram clock moved onto a clock gate, which the check must refute with exit 1
+# the synthesized netlist with one sram clock moved onto a clock gate, or off its own gate onto clk where each sram has
+# one, which the check must refute with exit 1
 equivalence-bad: $(BUILD)/synth.v
 	$(EQUIVALENCE_JOB) --netlist $(BUILD)/synth.v --work $(BUILD)/eqcheck-bad --bad $(RTL)
 	cd $(realpath $(BUILD))/eqcheck-bad && { $(EQCHECK) --config job.yaml; test $$? -eq 1; }
