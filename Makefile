@@ -19,6 +19,7 @@ VIEWS_DIR := views-1.2
 # the clock stage puts each macro's gate on the tree, and the floorplan and the stitching keep every pin of the 1.0 abstract
 export MACRO_CLOCK_GATES := 1
 export PIN_LEF := views/thc.lef
+RESET_MODELS = tb/models/ICGx1_ASAP7_75t_L.v tb/models/AND2x2_ASAP7_75t_L.v $(POWER_SRC)/tb/models/ICGx8DC_ASAP7_75t_L.v
 else ifeq ($(RELEASE),1.1)
 BUILD := $(ECO_BUILD)
 DESIGN_JSON := $(ECO_BUILD)/design.json

@@ -98,4 +98,15 @@ puts "macro: SS [llength $write_registers] write registers in [units_of $write_r
 
 worst "$unit to write registers" -from $unit_registers -to [data_pins $write_registers]
 
+# macro gate enables beside the macros' chip enables
+# a release with gated macro clocks has one gate for each macro, whose clock pin is early by the gate's own delay
+set gates_expected [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES) ? 15 : 0}]
+set gate_enables [get_pins -quiet -hierarchical *.u_macro_gate.u_icg/ENA]
+if {[llength $gate_enables] != $gates_expected} { error "[llength $gate_enables] macro gate enables, expected $gates_expected" }
+if {$gates_expected} {
+    worst "macro gate enables" -to $gate_enables
+    set all_macros [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+    worst "macro chip enables" -to [get_pins -of_objects $all_macros -filter "name == ce_in"]
+}
+
 puts "macro: SS $def timed"
