@@ -7,7 +7,8 @@ the floorplan, timing budgets across boundaries and corners, the clock and power
 finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Findings
 R14 to R17 came from a second review of the adaptation and bus rules and were fixed before the RTL was written. Findings
 from E1 on came from a review of the release 1.1 change, against the requirements, the specification and the release 1.0
-RTL.
+RTL. Findings P1 to P7 came from a review of the release 1.2 power plan, against the SRAM and clock gate wrappers, the
+clock stage and scan stitching of 1.0, the SRAM Liberty and the clock report of 1.1.
 
 A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
 test or run named in its row passes. The README lists which ones pass at the current commit.
@@ -100,4 +101,35 @@ test or run named in its row passes. The README lists which ones pass at the cur
           fill covers every free site, the 1.0 ECO              back where they did not land, old cells are locked    (signoff-9), make eco-except and
           stage recreates all fill, and repair                  and held, and the ECO stage lists the removed logic   eco-except-bad
           resizes cells.                                        cells for the frozen exceptions.
+   P1     Gating the read data register with the      high      Only the macro's clock is gated by its chip enable.   bench runs of the 1.2 sign-off (locked
+          macro loses data: ``read_pending`` is set             ``read_pending`` and the read data register stay on   bench and cases); the fault
+          at the read edge and the data load at the             the free-running clock.                               ``read_data_gated`` of
+          next edge, when the chip enable is often                                                                    signoff/thc-1.2.toml
+          low (the history's single read, the last
+          read of a capture pass).
+   P2     The wrapper's ICGx1 driving the 25 fF       high      An ICGx8DC gate, fed by a buffer of its own placed    clock report at SS, TT and FF over every
+          clock pin gives 134 to 250 ps and about               beside the tree net two levels above the nearest      sink and the macro pins' slew, on the
+          200 ps slew, and nothing balances a gate              leaf, chosen so that the macro pin lands next to      sign-off's parasitics of 1.2; run gate-1
+          put after the tree: insertion, skew, the              that leaf's registers.
+          clock pin slew and hold at FF break.
+   P3     The gate's clock pin is early by its own    high      The gate enables are timed as a group of their own    ``macro_gates`` group in each stage's
+          delay and the gate has its own setup, so              at every layout stage and at sign-off, and a short    timing (run gate-1) and ``make
+          the enable loses about 40 ps against the              one is mended in the RTL.                             macro-timing`` on the sign-off's SS
+          macro's ``ce_in``.                                                                                          parasitics
+   P4     A new placement moves the scan pins,        high      The floorplan places every pin from the 1.0           ``make power-lef`` (the 1.2 LEF equal to
+          which 1.0 stitched under the chain ends,              abstract, and each chain starts and ends at the       ``views/thc.lef``), scan flush on 1.2
+          and place_pins moves the others, so the               flops nearest its scan pins.
+          abstract differs from 1.0's.
+   P5     Each new enable adds a mutant that holds    risk      A macro gate's mutant is set aside by the sign-off;   mutants check of the 1.2 sign-off
+          the gate open and changes no output,                  an undecided one is listed as a survivor with its
+          which the locked bench cannot catch.                  reason, and the design is not changed for it.
+   P6     Gating by activity would pick the           high      Port registers are never gated. No flip-flop group    port register spread in the clock report
+          branches' ``out_i`` and ``out_q``, port               was gated in 1.2, since none clocked every cycle      at SS and FF (1.2 sign-off); run power-2
+          registers that must stay within 25 ps of              draws 1 mW.
+          their mean.
+   P7     The 1.0 clock stage stops when a macro      high      The layout changes of 1.2 are selected by the         ``make signoff-1.0`` and ``make
+          pin is not on ``clk``, and 1.1's ECO                  release, and the power goal is in                     signoff-1.1`` with their records compared
+          starts from the rebuilt 1.0 layout, so a              signoff/thc-1.2.toml only.
+          shared edit breaks both; a shared power
+          goal fails them at 137.1 mW.
    =====  ==========================================  ========  ====================================================  ===========================================
