@@ -175,6 +175,12 @@ doc/images/thc_units.png: $(BUILD)/placed.odb scripts/picture_units.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 PICTURE_FILE=$@ RESULTS_DIR=$(BUILD) \
 	    openroad -no_init -no_splash -gui -threads 1 -exit scripts/picture_units.tcl
 
+# the same picture of the 1.2 placement, whose macro gates sit beside the macros' clock pins
+doc/images/thc_units_1.2.png: $(POWER_BUILD)/placed.odb scripts/picture_units.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 PICTURE_FILE=$@ RESULTS_DIR=$(POWER_BUILD) \
+	    openroad -no_init -no_splash -gui -threads 1 -exit scripts/picture_units.tcl
+
 validate:
 	signoff validate signoff/thc.toml
 
