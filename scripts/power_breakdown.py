@@ -69,6 +69,7 @@ if not rows:
 # clock tree from the routed nets
 path = source("layout/final.def")
 clock_tree = set()
+gated_macros = set()
 clock_nets = 0
 inside = False
 header = None
@@ -89,9 +90,12 @@ with open(path) as layout:
         if "+" in line or line.rstrip().endswith(";"):
             if " USE CLOCK" in header:
                 clock_nets += 1
-                for instance, pin in CONNECTION.findall(header.split(" + ")[0]):
+                connections = CONNECTION.findall(header.split(" + ")[0])
+                for instance, pin in connections:
                     if instance != "PIN" and pin in ("Y", "GCLK"):
                         clock_tree.add(instance.replace("\\", ""))
+                if any(pin == "GCLK" for _, pin in connections):
+                    gated_macros.update(instance.replace("\\", "") for instance, pin in connections if pin == "clk")
             header = None
 if not clock_nets:
     fail(f"{path} has no net with USE CLOCK")
@@ -199,10 +203,12 @@ body.append(["total"] + [printed[kind] for kind in CLASSES] + [f"{liberty:.3f}"]
 text += table("Power by unit at SS in mW, without the assumed macro power",
               ["unit", "SRAM", "flip-flops", "clock tree", "other", "leakage", "total"], body)
 
-saving = sum(power * (1 - duty) for _, _, duty, power in macros)
+# a macro whose clock already comes from a gate has nothing left to save
+saving = sum(power * (1 - duty) for name, _, duty, power in macros if name not in gated_macros)
 columns = [rounded([power for _, _, _, power in macros], float(printed["SRAM clock pins"])),
-           rounded([power * (1 - duty) for _, _, duty, power in macros], saving)]
-body = [[name, f"{100 * duty:.1f}", pins, part] for (name, _, duty, _), pins, part in zip(macros, *columns)]
+           rounded([0.0 if name in gated_macros else power * (1 - duty) for name, _, duty, power in macros], saving)]
+body = [[name, f"{100 * duty:.1f}", pins, "gated" if name in gated_macros else part]
+        for (name, _, duty, _), pins, part in zip(macros, *columns)]
 body.append(["total", "", printed["SRAM clock pins"], f"{saving:.3f}"])
 text += table("Chip enable of the macros and the clock-pin power outside enabled cycles",
               ["macro", "ce_in high (%)", "clock pins (mW)", "saving (mW)"], body)
