@@ -31,3 +31,19 @@ thc-1.1,setup_slack_ns,0.011909
 thc-1.1,synth_cells,83450
 thc-1.1,timed_endpoints,60394
 thc-1.1,wire_length_um,555066
+thc-1.2,bench_rx_latency_cycles,4
+thc-1.2,bench_sample_cycles,12
+thc-1.2,bench_update_cycles,3072
+thc-1.2,cell_area_um2,14044.7
+thc-1.2,core_area_um2,29023.8
+thc-1.2,die_area_um2,30520.5
+thc-1.2,excepted_endpoints,354
+thc-1.2,exceptions,17
+thc-1.2,hold_slack_ns,0.007444
+thc-1.2,max_delays_ns,4.37602
+thc-1.2,period_ns,0.678168
+thc-1.2,power_mw,97.8155
+thc-1.2,setup_slack_ns,0.017906
+thc-1.2,synth_cells,82775
+thc-1.2,timed_endpoints,60424
+thc-1.2,wire_length_um,554037
