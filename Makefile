@@ -263,7 +263,7 @@ whole-signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) route-gate || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) measure measure-bad CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) RELEASE=$(RELEASE) macro-timing macro-timing-bad CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) RELEASE=$(RELEASE) macro-timing macro-timing-bad macro-hold CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) scan-flush scan-flush-bad reset-x reset-x-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) equivalence equivalence-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) views-check views-check-bad || status=1; \

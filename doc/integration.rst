@@ -7,6 +7,10 @@ on the die edges (M4 on the west and east, M5 on the south and north), and its s
 The main clock ``clk`` (678.168 ps) enters at the southwest corner, and the 250 MHz AHB-Lite port on ``hclk`` sits on the
 south edge. The function behind the ports is given in the interface specification (*Pachino-THC interface*).
 
+Three releases share this abstract. Release 1.1 is a functional ECO of the 1.0 layout, and release 1.2 is a new layout
+of the 1.1 function in which each SRAM's clock runs only in the cycles that read or write it. The three drop into the
+same place, with the same pins and supplies; their timing views, clock insertion and power differ as given below.
+
 The SRAMs have typical-only timing and power views, so every timing and power figure below that rests on them is an
 estimate. Each figure names the run or layout it was measured on.
 
@@ -27,7 +31,10 @@ Views
 those of release 1.1 into ``build/thc-1.1/views/``. Release 1.1 is a functional ECO of the 1.0 layout (seven cells
 added and one removed beside the register block, every clock net and every other cell unchanged), so its abstract
 equals 1.0's byte for byte, and its committed views are in ``views-1.1/``. Its timing views differ from 1.0's by up to
-6.4 ps, since the flow's extraction of 1.1 differs from 1.0's on 1,397 nets after the reroute.
+6.4 ps, since the flow's extraction of 1.1 differs from 1.0's on 1,397 nets after the reroute. ``make RELEASE=1.2
+views`` writes those of release 1.2 into ``build/thc-1.2/views/``. Its floorplan places every pin from
+``views/thc.lef``, and its abstract equals 1.0's byte for byte (``make RELEASE=1.2 power-lef``); its timing views are
+in ``views-1.2/``.
 
 .. table:: Views
 
@@ -103,6 +110,30 @@ in the table is 8 to 16 ps earlier on the flow's extraction than on the sign-off
 Release 1.1 holds every clock net of this layout. Read with the parasitics that the sign-off extracted from the 1.1
 layout in run signoff-9, its figures equal those of the table to 0.1 ps (the largest port register offset at TT is
 +8.5 ps against +8.6 ps).
+
+Release 1.2 has a tree of its own (layout gate-1). Each SRAM's clock pin is driven by an ICGx8DC clock gate placed
+beside it, enabled by the SRAM's chip enable, open during the core reset and in scan shift. A BUFx12f of its own
+feeds each gate from the tree net two levels above the nearest ungated leaf, which lands the SRAM pin among that leaf's
+registers. The figures below are from the parasitics that the sign-off extracted from the 1.2 layout in the run that
+recorded its figures (record-1.2), read by ``make RELEASE=1.2 clock-tree``.
+
+.. table:: Insertion delay of clk from the pin (ps, sign-off's parasitics, layout of release 1.2)
+
+   ==============================  ==============  ==============  ==============
+   sinks                           SS              TT              FF
+   ==============================  ==============  ==============  ==============
+   14,570 flip-flops               295.8 to 324.8  225.3 to 251.7  184.6 to 215.4
+   flip-flops, mean                309.5           237.6           197.8
+   65 clock gates                  176.5 to 284.1  138.4 to 218.5  117.1 to 181.9
+   15 SRAM clock pins              299.4 to 324.4  226.9 to 247.1  186.0 to 203.6
+   SRAM clock pin slew, largest    35.2            24.5            19.0
+   297 port registers, mean        306.6           232.2           190.3
+   port registers from their mean  -9.8 to +10.1   -6.6 to +8.4    -5.4 to +7.6
+   skew over every sink            29.1            26.4            30.8
+   ==============================  ==============  ==============  ==============
+
+The 65 clock gates are the 50 of 1.0 and the 15 SRAM gates. The SRAM clock pins again lie inside the range of the
+flip-flops. The SRAM clock pin slew is held to 60 ps at TT; on release 1.0 it is 41.4 ps at TT (62.4 ps at SS).
 
 The sign-off's own mean clock arrival at the port registers is 287.9 ps at SS, 221.2 ps at TT and 184.3 ps at FF
 (signoff-6), over its 329 port registers.
@@ -186,7 +217,9 @@ synchronizers are not scanned, and ``test_mode`` bypasses them.
    16          hclk   84          ``scan_in[16]``, ``scan_out[16]``
    ==========  =====  ==========  ========================================
 
-Chains 3, 7, 11 and 15 hold 911 flip-flops and the other chains on ``clk`` hold 910. The order of every chain is in
+Chains 3, 7, 11 and 15 hold 911 flip-flops and the other chains on ``clk`` hold 910. Release 1.2 has chains of the same
+lengths on the same pins, each starting and ending at the flip-flops nearest its pins, and its own order in
+``build/thc-1.2/chains.txt``; the scan flush passed on all of them. The order of every chain is in
 ``chains.txt``, which the scan stitching writes next to the layout. ``scan_en`` high shifts every chain, and the clock gates
 open on it. Shift is timed at 100 MHz on both clocks, where sign-off run signoff-6 found +394.0 ps of setup slack at SS.
 The scan flush bench passed on all 17 chains of the same layout.
@@ -214,6 +247,26 @@ SRAMs, which rests on their typical views and the assumed macro power, so it is 
 divided by the supply. The block's drop was computed with every M9 strap held at the supply, so the parent's drop up to the
 straps adds to it, and the parent's grid must stay within the remainder on each rail. On VDD that remainder is only 1.31 mV, because the block's worst point, at (69.6, 119.6) um
 in the lane channel beside the SRAM clock buffers, already drops 11.29 mV.
+
+Release 1.2 draws less, because each SRAM's clock pin is charged only in the cycles that read or write it (run
+power-2, on the power and ir checks of the sign-off run alone on the gate-1 layout). Its SRAMs take 20.7 mW at their
+clock pins against 59.6 mW in 1.1, with the same 22.5 mW assumed for the macros.
+
+.. table:: Supply figures of release 1.2 at SS (0.63 V), run power-2
+
+   ==============================================  ================  ================
+   figure                                          VDD               VSS
+   ==============================================  ================  ================
+   power at the workload                           97.8 mW           97.8 mW
+   current                                         155 mA            155 mA
+   static drop in the block, ideal supplies        8.28 mV (1.31%)   10.77 mV (1.71%)
+   limit                                           12.6 mV (2%)      12.6 mV (2%)
+   left to the parent's grid                       4.32 mV (0.69%)   1.83 mV (0.29%)
+   ==============================================  ================  ================
+
+The worst point on VSS, at (116.2, 119.3) um among the capture unit's read multiplexers beside a lane region, drops
+1.3 mV more than 1.1's worst VSS point, so a parent that used the 1.1 remainder of 3.17 mV on VSS must hold its VSS grid
+to 1.83 mV for 1.2.
 
 Keep-outs
 =========

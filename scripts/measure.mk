@@ -111,6 +111,13 @@ macro-timing: $(MEASURE_DEF) scripts/macro_timing.tcl
 	    > $(MEASURE_DIR)/macro_timing.log 2>&1; \
 	    status=$$?; grep "^macro:\|^Error\|^\[ERROR" $(MEASURE_DIR)/macro_timing.log; exit $$status
 
+# worst hold at FF into the macro inputs, on the FF parasitics of a sign-off run
+macro-hold: $(MEASURE_DEF) scripts/macro_hold.tcl
+	mkdir -p $(MEASURE_DIR)
+	MACRO_SPEF=$(CLOCK_SPEF_DIR)/FF.spef $(MEASURE_RUN) -threads $(MACRO_THREADS) scripts/macro_hold.tcl \
+	    > $(MEASURE_DIR)/macro_hold.log 2>&1; \
+	    status=$$?; grep "^macro:\|^Error\|^\[ERROR" $(MEASURE_DIR)/macro_hold.log; exit $$status
+
 # no parasitics, a master that the layout does not hold, and a unit that no register stage joins to the macro
 macro-timing-bad: $(MEASURE_DEF) scripts/macro_timing.tcl
 	mkdir -p $(MEASURE_DIR)
@@ -125,4 +132,4 @@ macro-timing-bad: $(MEASURE_DEF) scripts/macro_timing.tcl
 	! grep "^macro: SS read registers to" $(MEASURE_DIR)/bad_macro_unit.log
 
 .PHONY: measure measure-bad utilization utilization-bad vt-share vt-share-bad clock-tree clock-tree-flow clock-tree-bad \
-    macro-timing macro-timing-bad
+    macro-timing macro-timing-bad macro-hold
