@@ -114,8 +114,8 @@ layout in run signoff-9, its figures equal those of the table to 0.1 ps (the lar
 Release 1.2 has a tree of its own (layout gate-1). Each SRAM's clock pin is driven by an ICGx8DC clock gate placed
 beside it, enabled by the SRAM's chip enable, open during the core reset and in scan shift. A BUFx12f of its own
 feeds each gate from the tree net two levels above the nearest ungated leaf, which lands the SRAM pin among that leaf's
-registers. The figures below are from the parasitics that the sign-off extracted from the 1.2 layout in the run that
-recorded its figures (record-1.2), read by ``make RELEASE=1.2 clock-tree``.
+registers. The figures below are from the parasitics that the sign-off extracted from the 1.2 layout in run
+signoff-14, read by ``make RELEASE=1.2 clock-tree`` in that run.
 
 .. table:: Insertion delay of clk from the pin (ps, sign-off's parasitics, layout of release 1.2)
 
