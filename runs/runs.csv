@@ -41,3 +41,4 @@ signoff-12,2026-12-24,f08c2ec,sign-off,95619,14166.0,186.62 x 155.52,67.5,11.9,0
 signoff-13,2026-12-24,db07cfd,sign-off,95625,14166.5,186.62 x 155.52,67.5,11.9,0.0,85.3,7.3,0,0,"make signoff-1.1 on a clean clone with an empty HOME: SIGNOFF PASS, 32 checks with frozen, faults and record 18 of 18; every own check passed; every figure as signoff-9; 54 min"
 signoff-14,2026-12-24,b78b214,sign-off,93716,14044.7,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"make signoff (release 1.2) on a clean clone with an empty HOME: SIGNOFF PASS, 31 checks with the power goal (97.8 of 100 mW), 2 faults and record 18 of 18; every own check passed; 52 min"
 release-1.2,2026-12-24,b78b214,sign-off release,93716,14044.7,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"signoff run --release of signoff/thc-1.2.toml on the clean clone after make signoff: SIGNOFF PASS, 31 checks passed; 25 min"
+ci-2,2026-12-24,7b38c8c,test,93716,14044.7,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME, alone on 15 cores: passed in 18.7 min with the 1.2 stages; views of 1.0, 1.1 and 1.2 equal the committed ones; flow extraction of 1.2"

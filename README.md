@@ -6,41 +6,49 @@ high-band receive branches of a 5G handset transceiver. It is one flat macro on 
 exponentially weighted RLS over 256-sample captures, solved by dichotomous coordinate descent, and the delay and NCO
 frequency of the reference follow the taps.
 
-<img src="doc/images/thc_units.png" width="480" alt="placement of thc coloured by unit">
+<img src="doc/images/thc_units_1.2.png" width="480" alt="placement of thc release 1.2 coloured by unit">
 
-The picture shows the placement of run route-8 (made by `make doc/images/thc_units.png`) coloured by unit, over the
-outlines of the macros: the correlation lanes in green in the channels between the 14 256x32 macros of the north band,
-the capture and history interface in yellow, the reference path in cyan, the branch cancellers in magenta around the
-128x64 correlation macro, the correlation, solver and steering in red west of it along the west edge, and the bus
-slave in dark green. The solver reaches the 128x64 macro only through the correlation unit's read and write
-registers; its worst paths to and from them have +23.7 ps of setup and +62.3 ps of hold slack at SS
-(`make macro-timing` on the sign-off's SS parasitics of release-1; +23.6 ps and +62.3 ps on the 1.1 layout in
-signoff-9). Release 1.1 differs from this placement by the seven ECO cells at (21, 50) um.
-`doc/images/thc_placed.png` and `doc/images/thc_routed.png` show the earlier route-6 layout.
+The picture shows the placement of release 1.2 (run gate-1, made by `make doc/images/thc_units_1.2.png`) coloured by
+unit, over the outlines of the macros: the correlation lanes in green in the channels between the 14 256x32 macros of
+the north band, the capture and history interface in yellow, the reference path in cyan, the branch cancellers in
+magenta around the 128x64 correlation macro, the correlation, solver and steering in red west of it along the west
+edge, and the bus slave in dark green. Each SRAM's clock gate sits beside its clock pin at the top left of the macro,
+too small to see here. The solver reaches the 128x64 macro only through the correlation unit's read and write
+registers; its worst paths to and from them have +37.7 ps of setup and +61.3 ps of hold slack at SS on 1.2
+(`make macro-timing` on the sign-off's SS parasitics of signoff-14; +23.6 ps and +62.3 ps on the 1.1 layout in
+signoff-9). The placement of releases 1.0 and 1.1 is in `doc/images/thc_units.png` (run route-8).
 
 ## Status
 
-Release 1.1 is signed off. It is release 1.0 with one functional change, made as an ECO on the routed 1.0 layout:
-when `ADAPT` applies as 1 again after 0, the adaptation is cleared after the solve due at that boundary, so the first
-solve after a restart replays no logged step (specification, *Clears and restarts*). From a clean checkout of commit
-7bc5acc, `make signoff` rebuilt the 1.0 layout, applied the ECO and signed off 1.1 with `signoff/thc-1.1.toml` and
-every own check (run signoff-9), and `signoff run signoff/thc-1.1.toml --release --out build/signoff/release-1.1`
-ended with `SIGNOFF PASS` (run release-1.1). The whole 1.0 sign-off, `make signoff-1.0`, passed again on the same 1.0
-layout with its record compared (run signoff-10). On a second machine, `make signoff` on a clean checkout of
-30fd600, whose sources are those of 7bc5acc, passed again with every figure of signoff-9 (run signoff-11, 51 minutes
-alone). `signoff/pending` and `tb/pending` are empty.
+Release 1.2 is signed off. It is the function of release 1.1 in a new layout in which each SRAM macro's clock runs only
+in the cycles that read or write it, which takes the power at SS from 137.1 to 97.8 mW. From a clean checkout of commit
+b78b214, `make signoff` built the 1.2 layout and signed it off with `signoff/thc-1.2.toml` and every own check (run
+signoff-14), and `signoff run signoff/thc-1.2.toml --release --out build/signoff/release-1.2` ended with `SIGNOFF PASS`
+(run release-1.2). `make signoff-1.0` (run signoff-12) and `make signoff-1.1` (run signoff-13) passed again on clean
+clones with their records compared. `signoff/pending` is empty.
 
 | release | commit | tag | built by | signed off in |
 |---|---|---|---|---|
-| 1.0 | 80f094a | none | `make gds views` (the flow) | signoff-7 and release-1; again signoff-10 |
-| 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1; again signoff-11 |
+| 1.0 | 80f094a | none | `make gds views` (the flow) | signoff-7 and release-1; again signoff-10 and signoff-12 |
+| 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1; again signoff-11 and signoff-13 |
+| 1.2 | b78b214 | none | `make RELEASE=1.2 gds views` (the flow, from the 1.1 function) | signoff-14 and release-1.2 |
 
-The 1.1 change is one patch, `eco/thc-1.1.patch`, of the RTL, the C model, the cases and the testbench, which make
-applies to a copy in `build/thc-1.1/src/` with its own design file, so that the 1.0 sources in `rtl/`, `tb/`, `model/`
-and `tests/` still rebuild the 1.0 layout to its record. The patch also arms eight assertions at the first reset, as
-the interpolator's already was (simulation only, the netlist is unchanged). The ECO copies the cone of the clear
-register from a synthesis of the patched RTL into the 1.0 netlist and layout (seven cells added, one removed), with
-every other cell and every clock net held (run eco-1). The 1.1 abstract equals 1.0's byte for byte.
+Release 1.1 changed the clear rule of the adaptation as an ECO on the routed 1.0 layout: when `ADAPT` applies as 1
+again after 0, the adaptation is cleared after the solve due at that boundary (specification, *Clears and restarts*).
+Its change is one patch, `eco/thc-1.1.patch`, of the RTL, the C model, the cases and the testbench, which make applies
+to a copy in `build/thc-1.1/src/` with its own design file, so that the 1.0 sources in `rtl/`, `tb/`, `model/` and
+`tests/` still rebuild the 1.0 layout to its record (run eco-1).
+
+Release 1.2 is one patch on that copy, `eco/thc-1.2.patch`, applied in `build/thc-1.2/src/`. Each SRAM wrapper
+instantiates an ICGx8DC clock gate, enabled by the macro's chip enable and open during the core reset and in scan
+shift, and the macro takes the gated clock; the read flag and the read data register stay on the free-running clock,
+since the data load at the edge after the read. The patch adds a model of the gate cell beside the bench's others and
+touches no other file of the bench, the cases or the C model, and make fails if the copy's bench and cases differ from
+1.1's otherwise. The layout scripts take the release's own parts from `MACRO_CLOCK_GATES` and `PIN_LEF`: every pin comes
+from the 1.0 abstract, each scan chain starts and ends at the flip-flops nearest its pins, and each gate is fed by a
+buffer of its own from the tree level that lands the macro pin among its leaf's registers (run gate-1). The 1.2 abstract
+equals 1.0's byte for byte. No flip-flop group was gated besides the macros, since none that the free-running clock
+drives draws 1 mW (run power-2).
 
 The RTL of 1.0 was frozen at 3ac258d and changed once after the freeze, in c3a8a80 and 5a5e923 (run rtl-1). The
 outline is fixed at 1.2 to 1 from 62.5% starting utilization after the scan swap: core 186.624 x 155.52 um, die
@@ -48,57 +56,61 @@ outline is fixed at 1.2 to 1 from 62.5% starting utilization after the scan swap
 
 ## Targets and results
 
-The figures are those of release 1.1 from run signoff-9 (`make signoff` on a clean checkout of commit 7bc5acc) unless
-the last column names another run; release 1.0 gave the same figures in signoff-10 but for the rows marked. The SRAM
-views are typical only, so every timing and power figure that rests on them is an estimate.
+The figures of release 1.2 are those of run signoff-14 (`make signoff` on a clean checkout of commit b78b214) unless
+the cell names another run, and those of release 1.1 are from signoff-9. The SRAM views are typical only, so every
+timing and power figure that rests on them is an estimate.
 
-| target | specification | measured | run |
+| target | specification | 1.2 | 1.1 |
 |---|---|---|---|
-| main clock | 678.168 ps at SS | setup +11.9 ps at SS, +161.3 ps at TT, +196.0 ps at FF (1.0: +163.0 and +195.7 at TT and FF) | signoff-9 |
-| accumulator group | inside the main clock | setup +85.3 / +252.9 / +343.0 ps, hold +33.5 / +18.7 / +10.4 ps at SS / TT / FF | signoff-9 |
-| hold | met at every corner | +22.6 ps at SS, +12.5 ps at TT, +7.3 ps at FF | signoff-9 |
-| scan shift at 100 MHz | met | setup +394.0 ps at SS, hold +7.3 ps at FF | signoff-9 |
-| placed cells | about 85,000 | 95,625 with taps, tree and repair (83,450 synthesized; 1.0: 95,619 and 83,444) | signoff-9 |
-| lane count | 2 to 8, nearest 85,000 cells | 6 | trial-lanes |
-| core utilization | 63% at the start | 62.5% at the start, 67.5% routed | signoff-9 |
-| outline | 1.2 to 1 | core 186.624 x 155.52 um, die 30,520 um2 (goal at most 30,521) | signoff-9 |
-| SLVT share | at most 28% | 20.6% of standard cells (own check) | signoff-9 |
-| clock insertion delay | at most 380 ps per corner | 346.2 / 270.5 / 229.9 ps at SS / TT / FF over every sink on the sign-off's parasitics; 338.4 ps at SS on the flow's extraction (own check) | signoff-9 |
-| clock skew | at most 60 ps per corner | 56.1 / 47.6 / 48.8 ps over every sink, flops and macro pins, on the sign-off's parasitics; 59.8 ps at SS on the flow's extraction (own check) | signoff-9 |
-| clock gates | none | arrival 163.4 to 275.5 ps at SS on the sign-off's parasitics (own check) | signoff-9 |
-| port registers | within 25 ps of their mean | -8.8 to +11.0 ps at SS, -6.7 to +6.9 ps at FF, sign-off's parasitics (own check) | signoff-9 |
-| clock pin slew | at most 60 ps at TT | 26.9 ps | signoff-9 |
-| static IR drop | at most 2% | 1.79% (11.3 mV) on VDD, 1.50% on VSS | signoff-9 |
-| power at SS | none | 137.1 mW, of it 84.1 mW in the 15 SRAMs | signoff-9 |
-| router and deck violations | none | 0 and 0 | signoff-9 |
-| ECO | layout of 1.0 kept but for the change | 7 cells added, 1 removed, 0 resized or moved, 26 nets rerouted by the sign-off's count; every clock net unchanged | signoff-9, eco-1 |
-| samples per output on each branch | at most 12 cycles | 12 | signoff-9 bench |
-| cycles between tap updates | at most 3,072 | 3,072 | signoff-9 bench |
-| receive latency | at most 6 cycles | 4 | signoff-9 bench |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | signoff-9 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | signoff-9 |
+| power at SS | at most 100 mW in 1.2 (goal of `signoff/thc-1.2.toml`) | 97.8 mW, of it 20.7 mW on the SRAM clock pins and 22.5 mW assumed for the macros (breakdown in run power-2) | 137.1 mW, 59.6 mW on the SRAM clock pins (run power-1) |
+| main clock | 678.168 ps at SS | setup +17.9 ps at SS, +162.4 ps at TT, +196.2 ps at FF | +11.9 / +161.3 / +196.0 ps |
+| accumulator group | inside the main clock | setup +84.4 / +264.2 / +355.9 ps, hold +28.5 / +15.7 / +9.0 ps at SS / TT / FF | setup +85.3 / +252.9 / +343.0 ps, hold +33.5 / +18.7 / +10.4 ps |
+| hold | met at every corner | +18.5 ps at SS, +12.5 ps at TT, +7.4 ps at FF | +22.6 / +12.5 / +7.3 ps |
+| hold into the macro inputs at FF | met | +11.7 ps (`make macro-hold`) | +8.7 ps, 1.0 layout (signoff-12) |
+| SRAM gate enables at SS | met | setup +79.1 ps, hold +180.9 ps; the chip enables +142.5 ps and +95.4 ps (`make macro-timing`) | chip enables +117.6 ps setup, on the SS parasitics of signoff-13 by hand with the same setup |
+| scan shift at 100 MHz | met | setup +439.5 ps at SS, hold +7.4 ps at FF | +394.0 ps, +7.3 ps |
+| placed cells | about 85,000 | 93,716 with taps, tree and repair (82,775 synthesized) | 95,625 (83,450) |
+| lane count | 2 to 8, nearest 85,000 cells | 6 | 6 |
+| core utilization | 63% at the start | 62.7% at the start, 67.0% routed | 62.5%, 67.5% |
+| outline and pins | 1.2 to 1, the 1.0 abstract | core 186.624 x 155.52 um, die 30,520 um2; LEF equal to `views/thc.lef` (`make power-lef`) | the same |
+| SLVT share | at most 28% | 19.8% of standard cells (own check) | 20.6% |
+| clock insertion delay | at most 380 ps per corner | 324.8 / 251.7 / 215.4 ps at SS / TT / FF over every sink on the sign-off's parasitics; 315.4 ps at SS on the flow's extraction (own check) | 346.2 / 270.5 / 229.9 ps; 338.4 ps |
+| clock skew | at most 60 ps per corner | 29.1 / 26.4 / 30.8 ps over every sink, flops and macro pins, on the sign-off's parasitics; 29.9 ps at SS on the flow's extraction (own check) | 56.1 / 47.6 / 48.8 ps; 59.8 ps |
+| SRAM clock pins | inside the registers' window | 299.4 to 324.4 ps at SS against flops at 295.8 to 324.8 ps | 311.6 to 339.7 ps against 290.1 to 346.2 ps |
+| clock gates | none | 65 (50 and 15 for the SRAMs), arrival 176.5 to 284.1 ps at SS | 50, 163.4 to 275.5 ps |
+| port registers | within 25 ps of their mean | -9.8 to +10.1 ps at SS, -5.4 to +7.6 ps at FF (own check) | -8.8 to +11.0 ps, -6.7 to +6.9 ps |
+| clock pin slew | at most 60 ps at TT | SRAM clock pins 24.5 ps at TT (35.2 ps at SS) | 41.4 ps at TT on the 1.0 layout (signoff-12) |
+| static IR drop | at most 2% | 1.71% (10.77 mV) on VSS; 1.31% (8.28 mV) on VDD in run power-2, on the same layout | 1.79% on VDD, 1.50% on VSS |
+| router and deck violations | none | 0 and 0 | 0 and 0 |
+| samples per output on each branch | at most 12 cycles | 12 | 12 |
+| cycles between tap updates | at most 3,072 | 3,072 | 3,072 |
+| receive latency | at most 6 cycles | 4 | 4 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | 99.5%, 99.3% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20; 19 set aside by rule, among them the SRAM gates' | 28 of 30, 15 of 20 |
 
 The own checks read the final DEF. The clock report is judged on the parasitics that the sign-off extracted in the
 same run, which set via resistances that the flow's extraction does not; the flow's figures are given beside them.
 The clock runs from the southwest pin through a trunk of two buffers on M6 and M7 to the centroid of the lanes, and
-then through the tree (run trunk-1). The ECO held every clock net, so both releases have the same tree.
+then through the tree (run trunk-1). The 1.1 ECO held every clock net of 1.0, so those two releases share a tree; 1.2
+has its own.
 
 ## Hand-off views
 
-`make views` writes every view from the routed layout into `build/thc/views/`, and `make RELEASE=1.1 views` those of
-1.1 into `build/thc-1.1/views/`. The abstract and both timing views are committed in `views/` and `views-1.1/`, and
-every whole sign-off run compares them with fresh ones. The two abstracts are equal byte for byte. The timing views of
+`make views` writes every view from the routed layout into `build/thc/views/`, and `make RELEASE=1.1 views` and
+`make RELEASE=1.2 views` those of 1.1 and 1.2 into `build/thc-1.1/views/` and `build/thc-1.2/views/`. The abstract and
+both timing views are committed in `views/`, `views-1.1/` and `views-1.2/`, and every whole sign-off run compares them
+with fresh ones. The three abstracts are equal byte for byte. The timing views of
 1.1 differ from 1.0's by up to 6.4 ps (the setup of `rx0_in_i[11]` at SS) and in the area (0.45 um2 more): the flow's
 extraction of 1.1 differs from 1.0's on 1,397 nets, by up to 7.6 fF on the rerouted `net4146` and by 1.2 fF on the
-input buffer net of `rx0_in_i[11]`. `doc/integration.rst` is the
+input buffer net of `rx0_in_i[11]`. The timing views of 1.2 come from a layout of their own. `doc/integration.rst` is the
 reference for chip integration: pins, clock insertion, port budgets, resets, scan, supplies and keep-outs.
 
 | view | file | make target | committed |
 |---|---|---|---|
 | layout | `thc.gds` | `make views` (from `make gds`) | no |
-| abstract | `thc.lef` | `make views` | `views/thc.lef`, `views-1.1/thc.lef` |
-| timing at SS (0.63 V, 100 C) | `thc_ss.lib` | `make views` | `views/thc_ss.lib`, `views-1.1/thc_ss.lib` |
-| timing at FF | `thc_ff.lib` | `make views` | `views/thc_ff.lib`, `views-1.1/thc_ff.lib` |
+| abstract | `thc.lef` | `make views` | `views/thc.lef`, `views-1.1/thc.lef`, `views-1.2/thc.lef` |
+| timing at SS (0.63 V, 100 C) | `thc_ss.lib` | `make views` | `views/thc_ss.lib`, `views-1.1/thc_ss.lib`, `views-1.2/thc_ss.lib` |
+| timing at FF | `thc_ff.lib` | `make views` | `views/thc_ff.lib`, `views-1.1/thc_ff.lib`, `views-1.2/thc_ff.lib` |
 | netlist | `thc.v` | `make views` (from `make eco`) | no |
 | parasitics | `thc.spef` | `make views` (from `make eco`) | no |
 | constraints | `thc.sdc` | `make views` | no |
@@ -110,21 +122,37 @@ is in `model/` and the run records in `runs/`; both go with the hand-off as they
 
 Release 1.0 is commit 80f094a. From a clean checkout of it, `make signoff` (run signoff-7) and then
 `signoff run signoff/thc.toml --release --out build/signoff/release` both ended with `SIGNOFF PASS`, 30 checks
-passed (`runs/release-1.rst`). Release 1.1 is commit 7bc5acc; its runs are recorded in `runs/release-1.1.rst`. The
-commits after each release add only run records and documents. Release 1.0 replays the logged solves when `ADAPT` is
-set again without a clear, and its tap then overshoots by about 6% at m = 3; release 1.1 mends this. What remains
-open is listed under known weaknesses.
+passed (`runs/release-1.rst`). Release 1.1 is commit 7bc5acc; its runs are recorded in `runs/release-1.1.rst`.
+Release 1.2 is commit b78b214; its runs are recorded in `runs/release-1.2.rst`. The commits after each release add
+only run records and documents. Release 1.0 replays the logged solves when `ADAPT` is
+set again without a clear, and its tap then overshoots by about 6% at m = 3; release 1.1 mends this. Release 1.2
+has the function of 1.1 at 97.8 mW instead of 137.1 mW, the same abstract, and a tree with half the skew. What
+remains open is listed under known weaknesses.
 
 ## Known weaknesses
 
-- The sign-off rtl check passes, but 2,384 of its 44,810 compare points (2,385 in 1.1, signoff-8) rest on 20,000
+- The 1.2 RTL was not proved equal to the 1.1 RTL. With clock gates taken as enables, the equivalence tool still
+  compares the macros at their pins, and their clock pins differ; it cannot know that a macro does nothing while its
+  chip enable is low. The gating of the macros rests on the testbench and on the two faults of the 1.2 configuration
+  (a gate enabled one cycle late, and the read data on the gated clock), which the bench catches. With the macro
+  clock pins put back on `clk` in a copy of the netlist, the rest of the change proved equivalent (`tools/README.rst`).
+- The power goal of 1.2 is met by 2.2 mW (97.8 of 100 mW), and 22.5 mW of the total is the power that the limits
+  assume for the macros, which no design change reaches.
+- The static drop on VSS rose from 1.50% to 1.71% in 1.2, at a point among the capture unit's read multiplexers, while
+  VDD fell from 1.79% to 1.31%; the cause of the rise on VSS was not traced.
+- The 1.2 mutants of the SRAM gates hold a gate open; the sign-off sets them aside as changing only a RAM's clock while
+  idle (19 set aside by rule in the default draw). The seven survivors are those of 1.1. The `--seed 2` draw was not
+  run on 1.2.
+- The sign-off rtl check passes, but 2,384 of its 44,810 compare points (2,385 in 1.1, signoff-8; 2,383 of 44,825 in
+  1.2, signoff-14) rest on 20,000
   random cycles rather than a proof. They are all products and sums behind the multipliers, whose upper bits its SAT sweep (conflict limit 3,000)
   cannot decide between the RTL's and the synthesized structure (run rtl-1). The own equivalence check proves the
-  routed netlist of either release in full in about a minute, with every x taken as free, `scan_en` held at 0 and glitches and crossings
+  routed netlist of every release in full in about a minute, with every x taken as free, `scan_en` held at 0 and glitches and crossings
   not checked.
-- Clock skew over every sink at SS is 56.1 ps on the sign-off's parasitics, 3.9 ps under the limit, and 59.8 ps on the
-  flow's extraction, which sets no via resistance and is reported beside it but not judged. The capture line registers
-  behind their clock gate arrive last. The ECO held every clock net, so 1.1 has the same tree.
+- Clock skew of 1.0 and 1.1 over every sink at SS is 56.1 ps on the sign-off's parasitics, 3.9 ps under the limit, and
+  59.8 ps on the flow's extraction, which sets no via resistance and is reported beside it but not judged. The capture
+  line registers behind their clock gate arrive last. The ECO held every clock net, so 1.1 has the same tree. 1.2 has
+  29.1 ps at SS. Its clock stage moves a gated branch more than 20 ps late up one level, which moved nothing in gate-1.
 - Twelve mutants survive, seven of the default draw (10, 17, 90, 95, 97, 100, 102) and five of `--seed 2` (6, 13,
   26, 93, 105); no legal stimulus was found for any (`runs/mutants-2.rst`). 10, 100, 93 (the decimator line shifting
   during reset) and 90 (`u_interp2.out_valid` without its reset) show only under a core reset of one `clk` edge, which
@@ -149,8 +177,9 @@ open is listed under known weaknesses.
   delay; capture mode and test coverage of faults are not checked. The assertions are absent from gate simulation, where the
   netlist has no such modules.
 - The flow's extraction reads lower slews and slightly better hold than sign-off, so the ECO stage keeps 25% of each
-  slew limit and 8 ps of hold in hand. Hold at FF is +7.3 ps at sign-off.
-- IR drop is static, with the M9 pins as ideal supplies; on VDD it leaves 1.3 mV of the 2% limit to the parent's grid.
+  slew limit and 8 ps of hold in hand. Hold at FF is +7.3 ps at sign-off on 1.1 and +7.4 ps on 1.2.
+- IR drop is static, with the M9 pins as ideal supplies; in 1.1 it leaves 1.3 mV of the 2% limit on VDD to the
+  parent's grid, and in 1.2 1.8 mV on VSS.
 - The drc check judges 64 of the die's 320 windows a run; four more seeds (2 to 5) were run on the GDS of
   signoff-6 and passed, 64 windows each, which need not be disjoint (`runs/drc-seeds.rst`). Markers in rules that the kit's stock blocks break too (50,669 in signoff-6) are not judged.
 - The timing views drop the exceptions with `-to`, so `hresetn` keeps a hold arc to `clk` that the constraints make
@@ -171,13 +200,17 @@ check, the interpolator assertion's bad input (`make interp-assert-bad`), and th
 (`make views views-check views-check-bad`), each own check with its bad input. It then builds release 1.1: the patched
 copy, `signoff run signoff/thc-1.1.toml --only lock,design,bench`, the ECO with its route gate, clock wiring and
 exception checks, the harmonic generator's assertion test, the 1.1 equivalence check and the 1.1 views with their
-check. On a clean clone of commit 30fd600 with an empty HOME, through `.ci/run` and with nothing else running, it
-passed in 12.9 minutes on a 15-core machine (layout stages on 8 threads, the equivalence on 4, run ci-1); the views it
-wrote equal the committed ones byte for byte. Earlier, on a clean clone of 7bc5acc, it took 32.6 minutes on another
-machine while a whole sign-off and a second layout ran beside it.
+check. Last it builds release 1.2: the patched copy with the comparison of its bench and cases (and its bad input),
+`signoff run signoff/thc-1.2.toml --only lock,design,bench`, the 1.2 layout through the ECO stage with its route
+gate, the 1.2 equivalence check, and the 1.2 views with the abstract's comparison with `views/thc.lef` and the views
+check. On a clean clone of commit 7b38c8c with an empty HOME, through `.ci/run` and with nothing else running, it
+passed in 18.7 minutes on a 15-core machine (layout stages on 8 threads, the equivalence on 4, run ci-2), so no own
+check had to move to `make signoff`; the views of all three releases that it wrote equal the committed ones byte for
+byte. Without release 1.2 it had taken 12.9 minutes (run ci-1, commit 30fd600).
 
-The make targets build release 1.0 unless `RELEASE=1.1` is given, which takes the build folder `build/thc-1.1`, the
-design file of the patched copy and `signoff/thc-1.1.toml`.
+The make targets build release 1.0 unless `RELEASE=1.1` or `RELEASE=1.2` is given, which takes the build folder
+`build/thc-1.1` or `build/thc-1.2`, the design file of that release's patched copy and `signoff/thc-1.1.toml` or
+`signoff/thc-1.2.toml`.
 
 | target | builds |
 |---|---|
@@ -186,21 +219,30 @@ design file of the patched copy and `signoff/thc-1.1.toml`.
 | `make eco-source` | the patched copy `build/thc-1.1/src/` and its design file |
 | `make eco-1.1` | the 1.0 layout, then the ECO, into `build/thc-1.1` |
 | `make RELEASE=1.1 gds views` | the 1.1 GDS and views |
-| `make signoff` | the 1.0 layout, the ECO and the whole 1.1 sign-off: `signoff run signoff/thc-1.1.toml` and every own check on 1.1 |
+| `make signoff-1.1` | the 1.0 layout, the ECO and the whole 1.1 sign-off: `signoff run signoff/thc-1.1.toml` and every own check on 1.1 |
 | `make RELEASE=1.1 views-commit` | copies fresh 1.1 views into `views-1.1/` |
+| `make power-source` | the 1.2 copy `build/thc-1.2/src/` of the 1.1 copy, its design file and the comparison of its bench |
+| `make RELEASE=1.2 gds views` | the 1.2 layout to GDS and its views, in `build/thc-1.2` |
+| `make signoff` | the newest release, 1.2: its layout, `signoff run signoff/thc-1.2.toml` and every own check on 1.2 |
+| `make RELEASE=1.2 views-commit` | copies fresh 1.2 views into `views-1.2/` |
 
-A whole sign-off takes 60 to 75 minutes and up to 14 GB under load, most of it the rtl check. After it the target
+A whole sign-off took 60 to 75 minutes and up to 14 GB under load in earlier runs, most of it the rtl check, and 42 to 54
+minutes on clean clones in signoff-12 to signoff-14. After it the target
 runs the route gate, the utilization, SLVT share and clock tree checks at SS, TT and FF (judged on the sign-off's own
 parasitics, with the flow's figures beside them) and the solver's timing at the 128x64 macro, each with their bad
-inputs, the netlist simulations, the equivalence check and the views check, and for 1.1 the assertion test, the
-abstract's equality with 1.0's and the ECO's clock wiring and exception checks with their bad inputs. Every step
+inputs, the hold into the macro inputs at FF, the netlist simulations, the equivalence check, the views check and the
+power breakdown (`build/*/power_breakdown.rst`), for 1.1 the assertion test, the abstract's equality with 1.0's and
+the ECO's clock wiring and exception checks with their bad inputs, and for 1.2 the assertion tests, the abstract's
+equality with 1.0's and the bench comparison's bad input. For 1.2 the clock report also holds the SRAM clock pin slew
+to 60 ps at TT, and the macro timing report gives the SRAM gate enables. Every step
 runs, and any failure fails the target. `make model` rebuilds the C model and regenerates the 1.0 test cases, and
 `make -C model check` runs the model's own convergence checks. `make views-commit` copies fresh views into `views/`
 after a layout change, and `make doc/integration_pins.rst` renews the integration reference's pin tables.
 
 The project needs the `signoff` command, which is the project's sign-off, and the tools listed in `tools/README.rst`,
 which also says which tool runs each step. All layout scripts are in `flow/`, the constraints in `constraints/`, and the
-project's own checks in `scripts/`. The build folder is `build/thc` (`BUILD`), or `build/thc-1.1` for 1.1, and each
+project's own checks in `scripts/`. The build folder is `build/thc` (`BUILD`), or `build/thc-1.1` and `build/thc-1.2`
+for 1.1 and 1.2, and each
 layout or ECO stage writes its own database, so a stage can be run again alone.
 
 | folder | contents |
@@ -211,9 +253,9 @@ layout or ECO stage writes its own database, so a stage can be run again alone.
 | `model/` | bit-exact C model, case generator, convergence checks |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout scripts from floorplan to ECO, the 1.1 ECO stages, and the views |
-| `views/`, `views-1.1/` | committed abstract and timing views of each release |
-| `eco/` | the release 1.1 patch of RTL, model, cases and testbench, and its fault patch |
+| `flow/` | layout scripts from floorplan to ECO, the 1.1 ECO stages, the 1.2 macro gate stages, and the views |
+| `views/`, `views-1.1/`, `views-1.2/` | committed abstract and timing views of each release |
+| `eco/` | the release 1.1 and 1.2 patches and their fault patches |
 | `signoff/` | sign-off configuration, locked limits, open items (none) |
 | `scripts/` | own layout checks, route gate, netlist edits for bad inputs, picture |
 | `runs/` | run table and records |
