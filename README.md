@@ -66,7 +66,7 @@ timing and power figure that rests on them is an estimate.
 | main clock | 678.168 ps at SS | setup +17.9 ps at SS, +162.4 ps at TT, +196.2 ps at FF | +11.9 / +161.3 / +196.0 ps |
 | accumulator group | inside the main clock | setup +84.4 / +264.2 / +355.9 ps, hold +28.5 / +15.7 / +9.0 ps at SS / TT / FF | setup +85.3 / +252.9 / +343.0 ps, hold +33.5 / +18.7 / +10.4 ps |
 | hold | met at every corner | +18.5 ps at SS, +12.5 ps at TT, +7.4 ps at FF | +22.6 / +12.5 / +7.3 ps |
-| hold into the macro inputs at FF | met | +11.7 ps (`make macro-hold`) | +8.7 ps, 1.0 layout (signoff-12) |
+| hold into the macro inputs at FF | met | +11.7 ps (`make macro-hold`) | +8.7 ps, 1.0 layout (`make macro-hold` on the FF parasitics of signoff-12, run after it) |
 | SRAM gate enables at SS | met | setup +79.1 ps, hold +180.9 ps; the chip enables +142.5 ps and +95.4 ps (`make macro-timing`) | chip enables +117.6 ps setup, on the SS parasitics of signoff-13 by hand with the same setup |
 | scan shift at 100 MHz | met | setup +439.5 ps at SS, hold +7.4 ps at FF | +394.0 ps, +7.3 ps |
 | placed cells | about 85,000 | 93,716 with taps, tree and repair (82,775 synthesized) | 95,625 (83,450) |
