@@ -285,6 +285,11 @@ signoff:
 	$(MAKE) RELEASE=1.2 power-source
 	$(MAKE) RELEASE=1.2 whole-signoff
 
+# release 1.2 as it was signed off
+signoff-1.2:
+	$(MAKE) RELEASE=1.2 power-source
+	$(MAKE) RELEASE=1.2 whole-signoff
+
 # where the power of a signed-off release goes, from the sign-off's instance table and workload activity
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --signoff-out $(SIGNOFF_OUT) --limits signoff/thc.limits.toml \
@@ -340,5 +345,5 @@ clean:
 	rm -rf $(BUILD)
 
 
-.PHONY: whole-signoff signoff-1.0 signoff-1.1 power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
+.PHONY: whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
 .PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean
