@@ -9,6 +9,8 @@ export POST_REPAIR_TCL = tools/hooks/post_repair.tcl
 
 ifeq ($(RELEASE),1.1)
 include tools/eco.mk
+else ifeq ($(RELEASE),1.2.1)
+include tools/eco_hold.mk
 else
 # synthesis
 $(BUILD)/synth.v: $(RTL) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl
@@ -113,3 +115,5 @@ include tools/netsim.mk
 
 include tools/views.mk
 include tools/eco_bench.mk
+include tools/abstract.mk
+include tools/release_equivalence.mk

@@ -1,0 +1,77 @@
+# release 1.2.1: the routed layout of 1.2 with the scan enable's hold mended in shift mode, through the ECO stages of
+# release 1.1, with the netlist and the synthesis stages of 1.2 as they are
+HOLD_SDC = constraints/shift_scan_en.sdc
+
+$(BUILD)/synth.v: $(ECO_BASE)/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/stages/hints.lec: $(ECO_BASE)/stages/hints.lec
+	rm -rf $(@D)
+	cp -r $(ECO_BASE)/stages $(@D)
+
+equivalence equivalence-bad equivalence-synth: $(BUILD)/stages/hints.lec
+
+$(BUILD)/base.odb: $(ECO_BASE)/final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+# scan enable endpoints under the hold margin at the fast corner, on the base's own extraction, and a delay cell for
+# each of their driver nets
+$(BUILD)/eco_hold.tcl: $(BUILD)/base.odb $(ECO_BASE)/final.spef $(HOLD_SDC) flow/setup.tcl flow/eco_hold_select.tcl
+	ECO_BASE_SPEF=$(ECO_BASE)/final.spef SDC_FILE=$(HOLD_SDC) ECO_EDIT=$@ \
+	    $(LAYPNR_RUN) -log $(BUILD)/eco_hold_select.log flow/eco_hold_select.tcl > /dev/null \
+	    || { grep -h "^eco:" $(BUILD)/eco_hold_select.log; exit 1; }
+	grep -h "^eco:" $(BUILD)/eco_hold_select.log
+
+# the 1.2 shift constraints hold the scan enable on, so the selection must find nothing to mend and refuse
+eco-hold-select-bad: $(BUILD)/base.odb
+	rm -f $(BUILD)/bad_select.tcl
+	ECO_BASE_SPEF=$(ECO_BASE)/final.spef SDC_FILE=constraints/shift.sdc ECO_EDIT=$(BUILD)/bad_select.tcl \
+	    $(LAYPNR_RUN) -log $(BUILD)/bad_select.log flow/eco_hold_select.tcl > /dev/null; test $$? -eq 1
+	grep "eco: FAIL no scan_en endpoint under 25.0 ps of hold at fast" $(BUILD)/bad_select.log
+	test ! -e $(BUILD)/bad_select.tcl
+
+# edit and placement of the delay cells, with every other cell locked and no repair
+$(BUILD)/patched.odb: $(BUILD)/base.odb $(BUILD)/eco_hold.tcl flow/setup.tcl flow/eco_patch.tcl
+	ECO_EDIT=$(BUILD)/eco_hold.tcl ECO_REPAIR=0 SDC_FILE=$(HOLD_SDC) \
+	    $(LAYPNR_RUN) -log $(BUILD)/eco_patch.log flow/eco_patch.tcl > /dev/null || { grep -h "^eco:" $(BUILD)/eco_patch.log; exit 1; }
+	grep -h "^eco:" $(BUILD)/eco_patch.log
+
+# the changed nets routed in a scratch session that holds the clock nets
+$(BUILD)/rerouted.def: $(BUILD)/patched.odb flow/eco_lefs.tcl flow/eco_route.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/eco_route.log flow/eco_route.tcl > /dev/null || { grep -h "^eco:\|^route:" $(BUILD)/eco_route.log; exit 1; }
+	grep -h "^eco:\|^route:" $(BUILD)/eco_route.log
+
+$(BUILD)/spliced.def: $(BUILD)/rerouted.def scripts/eco_splice.py
+	$(PYTHON) scripts/eco_splice.py --patched $(BUILD)/patched.def --routed $< --out $@ > $(BUILD)/eco_splice.log
+	cat $(BUILD)/eco_splice.log
+
+$(BUILD)/spliced.odb: $(BUILD)/spliced.def flow/eco_lefs.tcl flow/eco_spliced.tcl
+	$(LAYPNR_RUN) -log $(BUILD)/eco_spliced.log flow/eco_spliced.tcl > /dev/null || { tail -20 $(BUILD)/eco_spliced.log; exit 1; }
+
+# the final database, checked whole and timed in both modes, and every clock net's wiring compared with 1.2
+HOLD_CHECK = SDC_FILE=$(HOLD_SDC) ECO_BASE_LOG=$(ECO_BASE)/eco.log $(LAYPNR_RUN)
+
+$(BUILD)/final.odb: $(BUILD)/spliced.odb $(BUILD)/synth.v flow/setup.tcl flow/eco_finish.tcl flow/eco_hold_check.tcl \
+        scripts/eco_splice.py
+	ECO_NEW_PATHS=0 $(LAYPNR_RUN) -log $(BUILD)/eco.log flow/eco_finish.tcl > /dev/null \
+	    || { grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log; exit 1; }
+	grep -h "^eco:\|^timing:\|^route:" $(BUILD)/eco.log
+	$(HOLD_CHECK) -log $(BUILD)/eco_hold_check.log flow/eco_hold_check.tcl > /dev/null \
+	    || { grep -h "^eco:\|^timing:" $(BUILD)/eco_hold_check.log; rm $@; exit 1; }
+	grep -h "^eco:\|^timing:" $(BUILD)/eco_hold_check.log
+	$(PYTHON) scripts/eco_splice.py --patched $(ECO_BASE)/final.def --compare $(BUILD)/final.def || { rm $@; exit 1; }
+
+# the check run on the unmended 1.2 layout, against a copy of its log with the slow functional setup made worse, which
+# it must refuse on each count
+eco-hold-check-bad: $(BUILD)/eco_hold.tcl
+	sed -E '/^timing: slow /s/setup worst +[-0-9.]+/setup worst -1.0/' $(ECO_BASE)/eco.log > $(BUILD)/bad_eco.log
+	! cmp -s $(ECO_BASE)/eco.log $(BUILD)/bad_eco.log
+	ECO_CHECK_DB=base ECO_CHECK_SPEF=$(ECO_BASE)/final.spef ECO_CHECK_LOG=$(BUILD)/bad_eco.log \
+	    $(HOLD_CHECK) -log $(BUILD)/bad_check.log flow/eco_hold_check.tcl > /dev/null; test $$? -eq 1
+	grep "eco: FAIL u_adaptation.u_steering.ring\[24\]\[31\]\$$_DFFE_PP_/SE is on net7546, not eco_hold_net_0" $(BUILD)/bad_check.log
+	grep "eco: FAIL u_adaptation.u_steering.ring\[24\]\[31\]\$$_DFFE_PP_/SE shift hold -8.5 ps at fast" $(BUILD)/bad_check.log
+	grep "eco: FAIL functional slow setup -1.0 ps, worse than" $(BUILD)/bad_check.log
+
+.PHONY: eco-hold-select-bad eco-hold-check-bad
