@@ -30,14 +30,18 @@ foreach scene {slow fast} {
 }
 
 # the new paths alone
-set pins [get_pins {eco_*/Y eco_*/A*}]
-foreach scene {slow fast} {
-    set setup [find_timing_paths -through $pins -path_delay max -scene $scene -group_path_count 1]
-    set hold [find_timing_paths -through $pins -path_delay min -scene $scene -group_path_count 1]
-    if {![llength $setup] || ![llength $hold]} { error "eco: no timed path through the new cells" }
-    puts [format "eco: %-5s new paths setup %8.1f ps  hold %8.1f ps, extracted" $scene \
-        [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+# the delay cells of a hold edit sit on the scan enable, which the functional constraints hold constant, so
+# ECO_NEW_PATHS=0 leaves their paths to the timing in shift mode
+if {![info exists ::env(ECO_NEW_PATHS)] || $::env(ECO_NEW_PATHS)} {
+    set pins [get_pins {eco_*/Y eco_*/A*}]
+    foreach scene {slow fast} {
+        set setup [find_timing_paths -through $pins -path_delay max -scene $scene -group_path_count 1]
+        set hold [find_timing_paths -through $pins -path_delay min -scene $scene -group_path_count 1]
+        if {![llength $setup] || ![llength $hold]} { error "eco: no timed path through the new cells" }
+        puts [format "eco: %-5s new paths setup %8.1f ps  hold %8.1f ps, extracted" $scene \
+            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+    }
+    report_checks -path_delay max -through $pins -scenes slow -format full > $results/eco_new_setup.rpt
+    report_checks -path_delay min -through $pins -scenes fast -format full > $results/eco_new_hold.rpt
 }
-report_checks -path_delay max -through $pins -scenes slow -format full > $results/eco_new_setup.rpt
-report_checks -path_delay min -through $pins -scenes fast -format full > $results/eco_new_hold.rpt
 report_design_area

@@ -5,7 +5,9 @@ source flow/setup.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
-source $results/eco_cone.tcl
+set edit $results/eco_cone.tcl
+if {[info exists ::env(ECO_EDIT)]} { set edit $::env(ECO_EDIT) }
+source $edit
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -205,12 +207,18 @@ foreach scene {slow fast} {
     puts [format "eco: placed %-5s new paths setup %8.1f ps  hold %8.1f ps" $scene \
         [new_path_slack max $scene] [new_path_slack min $scene]]
 }
-repair_design -slew_margin 25
-repair_timing -setup
-repair_timing -hold -hold_margin 8
+# ECO_REPAIR=0 leaves out the repair for a hold edit, whose delay cells are chosen already and must stay as they are
+set stage repaired
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+    repair_design -slew_margin 25
+    repair_timing -setup
+    repair_timing -hold -hold_margin 8
+} else {
+    set stage legalized
+}
 detailed_placement
 foreach scene {slow fast} {
-    puts [format "eco: repaired %-5s new paths setup %8.1f ps  hold %8.1f ps" $scene \
+    puts [format "eco: %s %-5s new paths setup %8.1f ps  hold %8.1f ps" $stage $scene \
         [new_path_slack max $scene] [new_path_slack min $scene]]
 }
 
