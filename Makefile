@@ -10,7 +10,23 @@ ECO_PATCH := eco/thc-1.1.patch
 POWER_BUILD := build/thc-1.2
 POWER_SRC := $(POWER_BUILD)/src
 POWER_PATCH := eco/thc-1.2.patch
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.2.1)
+# the routed 1.2 layout, with the scan enable's hold mended by an ECO, and views written from the sign-off's parasitics
+BUILD := build/thc-1.2.1
+ECO_BASE := $(POWER_BUILD)
+DESIGN_JSON := $(POWER_BUILD)/design.json
+SIGNOFF_CONFIG := signoff/thc-1.2.1.toml
+SIGNOFF_OUT := build/signoff/run-1.2.1
+VIEWS_DIR := views-1.2.1
+export MACRO_CLOCK_GATES := 1
+RESET_MODELS = tb/models/ICGx1_ASAP7_75t_L.v tb/models/AND2x2_ASAP7_75t_L.v $(POWER_SRC)/tb/models/ICGx8DC_ASAP7_75t_L.v
+NETSIM_CHAINS := $(ECO_BASE)/chains.txt
+# views from the sign-off's parasitics, and an abstract whose supply columns leave the parent's straps their spacing
+VIEWS_FROM_SIGNOFF := 1
+export VIEWS_M9_CLEARANCE := 1
+VIEW_COPIES := thc.v
+SDC_PARASITICS = $(VIEW_PARASITICS)/parasitics
+else ifeq ($(RELEASE),1.2)
 BUILD := $(POWER_BUILD)
 DESIGN_JSON := $(POWER_BUILD)/design.json
 SIGNOFF_CONFIG := signoff/thc-1.2.toml
@@ -36,6 +52,8 @@ SIGNOFF_OUT := build/signoff/run
 VIEWS_DIR := views
 endif
 
+VIEW_COPIES ?= thc.v thc.spef
+
 # the registers whose next state the patch changes, by instance and data pin
 ECO_CONE_ARGS = --register 'u_adaptation.u_registers.clear$$_SDFF_PP0_/D' \
     --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' --lef '$(PLATFORM_DIR)/lef/fakeram7_*.lef'
@@ -54,6 +72,8 @@ all: place
 
 include tools/tools.mk
 include scripts/measure.mk
+include scripts/readback.mk
+include scripts/sdc_replay.mk
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -129,7 +149,7 @@ $(BUILD)/views/thc.gds: $(BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/views/thc.v $(BUILD)/views/thc.spef: $(BUILD)/views/thc.%: $(BUILD)/final.odb
+$(addprefix $(BUILD)/views/,$(VIEW_COPIES)): $(BUILD)/views/thc.%: $(BUILD)/final.odb
 	mkdir -p $(@D)
 	cp $(BUILD)/final.$* $@
 
@@ -140,7 +160,7 @@ $(BUILD)/views-work/model.sdc: $(SDC_FILE)
 	! grep -q set_driving_cell $@
 
 views-check: $(VIEW_FILES)
-	tclsh scripts/views_check.tcl $(BUILD)/views $(BUILD)/final.def
+	VIEWS_CHECK_FILES="$(notdir $(VIEW_FILES))" tclsh scripts/views_check.tcl $(BUILD)/views $(BUILD)/final.def
 
 # a copy of the views with a pin taken out of the LEF and its size changed, the slow timing view in place of the fast
 # one and an empty extraction, which the check must refuse on each count
@@ -161,7 +181,17 @@ views-check-bad: $(VIEW_FILES)
 
 # the committed copies of the abstract and the timing views
 views-commit: $(VIEW_FILES)
-	cp $(BUILD)/views/thc.lef $(BUILD)/views/thc_ss.lib $(BUILD)/views/thc_ff.lib $(VIEWS_DIR)/
+	mkdir -p $(VIEWS_DIR)
+	cp $(filter %.lef %.lib,$(VIEW_FILES)) $(VIEWS_DIR)/
+
+# the 1.2.1 abstract keeps the pins, outline and supplies of 1.0 and differs only in its M9 obstruction
+VIEW_WITHOUT_M9 = awk '/^  OBS/ { obs = 1 } obs && /^    LAYER/ { m9 = ($$2 == "M9") } !(obs && m9 && /RECT/)'
+
+abstract-pins: $(BUILD)/views/thc.lef
+	tail -n +2 $< | $(VIEW_WITHOUT_M9) > $(BUILD)/views-work/thc_without_m9.lef
+	tail -n +2 views/thc.lef | $(VIEW_WITHOUT_M9) > $(BUILD)/views-work/thc_1.0_without_m9.lef
+	diff $(BUILD)/views-work/thc_without_m9.lef $(BUILD)/views-work/thc_1.0_without_m9.lef
+	! cmp -s $< views/thc.lef
 
 # the pin and port register tables of the integration reference, from the final layout
 doc/integration_pins.rst: $(BUILD)/final.odb scripts/pin_table.tcl scripts/read_layout.tcl $(SDC_FILE)
@@ -247,6 +277,10 @@ test:
 	$(MAKE) RELEASE=1.2 eco route-gate
 	$(MAKE) RELEASE=1.2 equivalence
 	$(MAKE) RELEASE=1.2 views power-lef views-check
+	$(MAKE) RELEASE=1.2 equivalence-1.1
+	$(MAKE) RELEASE=1.2.1 eco route-gate eco-hold-select-bad eco-hold-check-bad
+	$(MAKE) RELEASE=1.2.1 equivalence
+	$(MAKE) RELEASE=1.2.1 build/thc-1.2.1/views/thc.lef abstract-pins abstract-readback abstract-readback-bad
 
 # the whole sign-off of one release from the committed files: the layout to GDS, the sign-off command in every mode
 # and corner, and the project's own checks of what the command does not measure
@@ -255,7 +289,11 @@ test:
 RELEASE_CHECKS_1.0 = interp-assert-bad
 RELEASE_CHECKS_1.1 = interp-assert-bad harmonic-assert-bad eco-lef eco-clock-bad eco-except eco-except-bad
 # the harmonic generator of 1.2 is that of the 1.1 copy, which its patch leaves alone
-RELEASE_CHECKS_1.2 = interp-assert-bad harmonic-assert-bad power-lef bench-same-bad
+RELEASE_CHECKS_1.2 = interp-assert-bad harmonic-assert-bad power-lef bench-same-bad equivalence-1.1 equivalence-1.1-bad
+# release 1.2.1 keeps the 1.2 function, so its proof against 1.1 runs on the 1.2 build, and its views are read back
+RELEASE_CHECKS_1.2.1 = interp-assert-bad harmonic-assert-bad eco-hold-select-bad eco-hold-check-bad abstract-pins \
+    abstract-readback abstract-readback-bad readback-timing readback-timing-bad sdc-replay sdc-replay-bad
+RELEASE_CHECKS_ON_1.2_1.2.1 = bench-same-bad equivalence-1.1 equivalence-1.1-bad
 
 whole-signoff:
 	$(MAKE) RELEASE=$(RELEASE) gds views
@@ -268,6 +306,7 @@ whole-signoff:
 	$(MAKE) RELEASE=$(RELEASE) equivalence equivalence-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) views-check views-check-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) $(RELEASE_CHECKS_$(RELEASE)) || status=1; \
+	$(if $(RELEASE_CHECKS_ON_1.2_$(RELEASE)),$(MAKE) RELEASE=1.2 $(RELEASE_CHECKS_ON_1.2_$(RELEASE)) || status=1;) \
 	$(MAKE) RELEASE=$(RELEASE) power-breakdown || status=1; \
 	exit $$status
 
@@ -280,12 +319,13 @@ signoff-1.1:
 	$(MAKE) RELEASE=1.0 gds views eco-source
 	$(MAKE) RELEASE=1.1 whole-signoff
 
-# release 1.2, the newest: its own layout of the patched 1.1 copy
+# release 1.2.1, the newest: the 1.2 layout with the scan enable's hold mended by ECO, and views read back in a parent
 signoff:
 	$(MAKE) RELEASE=1.2 power-source
-	$(MAKE) RELEASE=1.2 whole-signoff
+	$(MAKE) RELEASE=1.2 eco
+	$(MAKE) RELEASE=1.2.1 whole-signoff
 
-# release 1.2 as it was signed off
+# release 1.2 as it was signed off, its own layout of the patched 1.1 copy
 signoff-1.2:
 	$(MAKE) RELEASE=1.2 power-source
 	$(MAKE) RELEASE=1.2 whole-signoff
@@ -345,5 +385,5 @@ clean:
 	rm -rf $(BUILD)
 
 
-.PHONY: whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
+.PHONY: whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 abstract-pins power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
 .PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean

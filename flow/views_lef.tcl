@@ -9,23 +9,58 @@ write_abstract_lef -bloat_occupied_layers $results/views-work/thc.lef
 # with each strap's column left open to the die edge, so that the parent's straps can run onto the pins
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
+
+# clearance beside each strap
+# a column only as wide as its strap leaves a parent strap of that width abutting the obstruction, which the router
+# takes for a short, so with VIEWS_M9_CLEARANCE set each column is widened on both sides by the M9 spacing of the
+# widest shape over a run the height of the die, which is true to the layout only while the straps are its sole M9 metal
+set m9 [[ord::get_db_tech] findLayer M9]
+set clearance 0
+if {[info exists ::env(VIEWS_M9_CLEARANCE)] && $::env(VIEWS_M9_CLEARANCE) ne "" && $::env(VIEWS_M9_CLEARANCE)} {
+    set clearance [$m9 getSpacing [$die dx] [$die dy]]
+}
+
 set straps {}
 set columns {}
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "M9"} { lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-            if {[[$box getTechLayer] getName] eq "M9"} { lappend columns [list [$box xMin] [$die yMin] [$box xMax] [$die yMax]] }
+            if {[$box getTechLayer] ne $m9} continue
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend columns [list [expr {max([$die xMin], [$box xMin] - $clearance)}] [$die yMin] \
+                [expr {min([$die xMax], [$box xMax] + $clearance)}] [$die yMax]]
         }
     }
 }
 if {![llength $straps]} { error "views: no supply pin on M9" }
 
+# no other M9 metal in the block
+if {$clearance} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    if {$via eq "NULL"} { set via [$sbox getTechVia] }
+                    if {[$via getTopLayer] ne $m9} continue
+                } elseif {[$sbox getTechLayer] ne $m9} continue
+                set inside 0
+                foreach strap $straps {
+                    if {[$sbox xMin] >= [lindex $strap 0] && [$sbox xMax] <= [lindex $strap 2]} { set inside 1 }
+                }
+                if {!$inside} { error "views: M9 metal of [$net getName] at x [$sbox xMin] lies outside the straps" }
+            }
+        }
+    }
+    puts "views: M9 columns opened [expr {double($clearance) / $units}] um beside each strap"
+}
+
 set edges [list [$die xMin] [$die xMax]]
-foreach strap $straps { lappend edges [lindex $strap 0] [lindex $strap 2] }
+foreach column $columns { lappend edges [lindex $column 0] [lindex $column 2] }
 set edges [lsort -integer -unique $edges]
 
-# free spans of M9 in each slab between two strap edges, with equal neighbours merged
+# free spans of M9 in each slab between two column edges, with equal neighbours merged
 set rects {}
 set open {}
 foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {

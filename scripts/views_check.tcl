@@ -49,7 +49,9 @@ proc clock_to_output {lib pin clock} {
 }
 
 # every view there and not empty
-foreach view {thc.gds thc.v thc.spef thc.sdc thc.lef thc_ss.lib thc_ff.lib} {
+set view_files {thc.gds thc.v thc.spef thc.sdc thc.lef thc_ss.lib thc_ff.lib}
+if {[info exists ::env(VIEWS_CHECK_FILES)]} { set view_files $::env(VIEWS_CHECK_FILES) }
+foreach view $view_files {
     set path [file join $views $view]
     report [expr {[file exists $path] && [file size $path] > 0}] "$view present and not empty"
 }
