@@ -8,7 +8,9 @@ finding below has its failing case, its severity, the fix now in the specificati
 R14 to R17 came from a second review of the adaptation and bus rules and were fixed before the RTL was written. Findings
 from E1 on came from a review of the release 1.1 change, against the requirements, the specification and the release 1.0
 RTL. Findings P1 to P7 came from a review of the release 1.2 power plan, against the SRAM and clock gate wrappers, the
-clock stage and scan stitching of 1.0, the SRAM Liberty and the clock report of 1.1.
+clock stage and scan stitching of 1.0, the SRAM Liberty and the clock report of 1.1. Findings V1 to V5 came from a review of
+the release 1.2.1 plan for reading the hand-off views back, against the integration notes, the constraints of both modes,
+the view-writing scripts and the committed 1.2 views.
 
 A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
 test or run named in its row passes. The README lists which ones pass at the current commit.
@@ -132,4 +134,26 @@ test or run named in its row passes. The README lists which ones pass at the cur
           starts from the rebuilt 1.0 layout, so a              signoff/thc-1.2.toml only.
           shared edit breaks both; a shared power
           goal fails them at 137.1 mW.
+   V1     The views and ``thc.spef`` came from the    high      The views of 1.2.1 are written from the parasitics    ``make readback-timing`` (flat runs on the
+          flow's extraction, whose clock arrivals               that the sign-off extracts, one session a mode and    sign-off's parasitics), ``make
+          are 8 to 16 ps early, so a flat run on                corner, and ``thc.spef`` is the sign-off's; the       sdc-replay`` per endpoint, mode and
+          ``thc.spef`` agreed with the Liberty by               constraints are written one file a mode and corner.  corner; signoff-16
+          construction; ``thc.sdc`` took the slow
+          corner's reset bound at FF.
+   V2     The flat parent run had no derate while     high      The flat run derates the block's cells as the         ``make readback-timing``; run readback-1
+          the Liberty arcs carried the block's, so              block's constraints do. The writer leaves the
+          an optimistic arc could hide in the                   derates out of clock-to-output arcs and clock tree
+          expected pessimism.                                   paths, which scripts/liberty_fix.py derates.
+   V3     The parent's own exceptions masked the      high      Compared per pin, clock, check and edge with no       ``make readback-timing-bad`` (the released
+          arc that the release mends, one worst                 parent exception; a check in one run only fails;     1.2 view and an arc made 3 ps optimistic)
+          slack per pin hid a second clock, and a               unchecked pins must be the notes' untimed list.
+          check in one run only had no rule.
+   V4     ``scan_en`` was held constant in both       high      The 1.2.1 shift constraints time it as a tester       shift mode of signoff-16; ECO eco-2 mends
+          modes, so its paths to 14,648 scan                    input, with a bound into the ``hclk`` registers;      the two hold misses at FF; ``scan_en``
+          flip-flops and 65 gate test enables were              earlier releases keep theirs.                         arcs in the shift views
+          timed nowhere.
+   V5     A global route cannot show that the         high      Each pin net is detail-routed from the parent edge,   ``make abstract-readback`` and
+          abstract's pins are reachable, and the                and the parent's M9 straps are checked by the         ``abstract-readback-bad``; the 1.2.1
+          M9 check had no bad input.                            router; the 1.2.1 abstract leaves 1.0 um beside       abstract opens the M9 columns
+                                                                each strap's column.
    =====  ==========================================  ========  ====================================================  ===========================================

@@ -7,9 +7,12 @@ on the die edges (M4 on the west and east, M5 on the south and north), and its s
 The main clock ``clk`` (678.168 ps) enters at the southwest corner, and the 250 MHz AHB-Lite port on ``hclk`` sits on the
 south edge. The function behind the ports is given in the interface specification (*Pachino-THC interface*).
 
-Three releases share this abstract. Release 1.1 is a functional ECO of the 1.0 layout, and release 1.2 is a new layout
-of the 1.1 function in which each SRAM's clock runs only in the cycles that read or write it. The three drop into the
-same place, with the same pins and supplies; their timing views, clock insertion and power differ as given below.
+Four releases share these pins. Release 1.1 is a functional ECO of the 1.0 layout, and release 1.2 is a new layout
+of the 1.1 function in which each SRAM's clock runs only in the cycles that read or write it. Release 1.2.1 is the 1.2
+layout with one hold buffer added on the scan enable by ECO, and hand-off views written from the sign-off's own
+parasitics and read back in a parent. The four drop into the same place, with the same pins and supplies; their timing
+views, clock insertion and power differ as given below, and the 1.2.1 abstract leaves more room on M9 beside each
+supply strap.
 
 The SRAMs have typical-only timing and power views, so every timing and power figure below that rests on them is an
 estimate. Each figure names the run or layout it was measured on.
@@ -36,21 +39,62 @@ views`` writes those of release 1.2 into ``build/thc-1.2/views/``. Its floorplan
 ``views/thc.lef``, and its abstract equals 1.0's byte for byte (``make RELEASE=1.2 power-lef``); its timing views are
 in ``views-1.2/``.
 
+``make RELEASE=1.2.1 views`` writes those of release 1.2.1 into ``build/thc-1.2.1/views/``, from the parasitics that
+the sign-off extracts from the layout (one extraction, the same for every corner). ``thc.spef`` is that extraction. Each
+Liberty view is written in a session of one mode and one corner, and the constraints are written one file a mode and
+corner, since their reset bounds take that corner's own mean clock arrival. The abstract equals 1.0's but for the M9
+obstruction (``make RELEASE=1.2.1 abstract-pins``). The committed views are in ``views-1.2.1/``. The views' folder also
+holds the constraints that the parent needs beside the Liberty views (``thc_parent_<mode>_<corner>.sdc``), since the
+Liberty views cannot state them (Bounded paths, below).
+
 .. table:: Views
 
-   ========================  ==============  ================================================================  =========================
-   view                      file            contents                                                          committed
-   ========================  ==============  ================================================================  =========================
-   layout                    ``thc.gds``     merged GDS; the SRAMs have no layout and stay empty cells          no
-   abstract                  ``thc.lef``     outline, pins, obstructions                                       ``views/thc.lef``
-   timing, slow corner       ``thc_ss.lib``  Liberty at SS                                                     ``views/thc_ss.lib``
-   timing, fast corner       ``thc_ff.lib``  Liberty at FF                                                     ``views/thc_ff.lib``
-   netlist                   ``thc.v``       routed netlist                                                    no
-   parasitics                ``thc.spef``    extracted parasitics of the routed layout                         no
-   constraints               ``thc.sdc``     the functional constraints of the final session, resolved         no
-   ========================  ==============  ================================================================  =========================
+   ====================  ==========================  ==============================================================  =====================
+   view                  file                        contents                                                        committed
+   ====================  ==========================  ==============================================================  =====================
+   layout                ``thc.gds``                 merged GDS; the SRAMs have no layout and stay empty cells       no
+   abstract              ``thc.lef``                 outline, pins, obstructions                                     ``views*/thc.lef``
+   timing, slow corner   ``thc_ss.lib``              Liberty at SS, functional mode                                  ``views*/thc_ss.lib``
+   timing, fast corner   ``thc_ff.lib``              Liberty at FF, functional mode                                  ``views*/thc_ff.lib``
+   shift timing (1.2.1)  ``thc_shift_ss.lib``        Liberty at SS in scan shift                                     ``views-1.2.1/``
+                         ``thc_shift_ff.lib``        Liberty at FF in scan shift                                     ``views-1.2.1/``
+   netlist               ``thc.v``                   routed netlist                                                  no
+   parasitics            ``thc.spef``                extracted parasitics (the sign-off's in 1.2.1)                  no
+   constraints           ``thc.sdc``                 functional constraints of the final session, resolved (to 1.2)  no
+   constraints (1.2.1)   ``thc_func_ss.sdc``         each mode (func, shift) at SS, TT and FF, resolved              no
+   parent (1.2.1)        ``thc_parent_func_ss.sdc``  the bounded paths for a parent, each mode at SS and FF          no
+   ====================  ==========================  ==============================================================  =====================
+
+In 1.2.1, ``thc.sdc`` is replaced by the six files of each mode and corner (``thc_shift_tt.sdc`` and so on), and the timing views of 1.2.1 are those of
+``views-1.2.1/`` (``thc_ss.lib`` and ``thc_ff.lib`` in functional mode, and the two of scan shift).
 
 The timing arcs of the Liberty views that pass through an SRAM are estimates as well.
+
+The Liberty views of 1.2.1 carry the block's own on-chip variation: 5% on cell and net delays, early and late, and 10%
+on the SRAMs. A chip must therefore not derate the ``thc`` instance again. The model writer puts the derates into the
+setup, hold and recovery arcs but not into the clock-to-output arcs and the clock tree paths, and it keeps checks that
+the constraints make false, so ``scripts/liberty_fix.py`` corrects its output. Every change is printed in the views'
+log, and the script fails if an arc it names is not found.
+
+.. table:: Corrections of the written Liberty views (release 1.2.1)
+
+   =========================================  =====  =====================================================================
+   arcs                                       mode   correction
+   =========================================  =====  =====================================================================
+   ``hresetn`` hold against ``clk``           func   removed: the constraints take no hold check across the crossing
+   ``scan_en`` hold against ``hclk``          shift  removed: the path into chain 16 is a bounded crossing with no hold
+   ``rst_n`` setup against ``clk``, ``hclk``  func   made recovery checks, as the flip-flops' asynchronous sets are
+   ``hresetn`` setup against ``clk``          func   made a recovery check, as the fabric reset synchronizer's sets are
+   every clock-to-output arc                  both   derated by 1.05 (late) and 0.95 (early, the arc with an sdf_cond)
+   the min and max clock tree paths           both   derated by 0.95 and 1.05; they then equal the earliest and latest
+                                                     flip-flop arrival of the writing session
+   the hold checks of the data inputs         both   raised to the hold measured in the writing session with a
+                                                     BUFx4_ASAP7_75t_L on every input, where that is more; the writer
+                                                     counts an input net's wire again beside the parent's driver
+   =========================================  =====  =====================================================================
+
+The released views of 1.0, 1.1 and 1.2 stay as they were handed off. What the read-back found in them is given under
+Read-back below.
 
 Pins
 ====
@@ -146,32 +190,121 @@ leave half of its period to each side.
 Port budgets
 ============
 
-The functional constraints give each port group its share of the clock period outside the block. Every input is driven by
-a BUFx4_ASAP7_75t_L, and every output drives 5 fF. The delays count from the mean clock arrival in the block.
+The constraints give each port group its share of the clock period outside the block. The delays count from the mean
+clock arrival at the block's registers, so a parent that clocks its side of a port at the ``clk`` pin sets its delays
+relative to the edge at the pin plus that mean. The tables below are what a parent's constraints need, and the
+read-back of release 1.2.1 writes its parent's constraints from them alone.
+
+.. table:: Clocks
+
+   =====  =====  =========  =================  ================
+   clock  mode   period     setup uncertainty  hold uncertainty
+   =====  =====  =========  =================  ================
+   clk    func   678.168    20                 8
+   hclk   func   4000       120                8
+   clk    shift  10000      120                8
+   hclk   shift  10000      120                8
+   =====  =====  =========  =================  ================
+
+.. table:: Mean clock arrival at the registers
+
+   =====  =====  =====  =====
+   clock  SS     TT     FF
+   =====  =====  =====  =====
+   clk    286.3  220.4  183.8
+   hclk   55.8   41.4   33.3
+   =====  =====  =====  =====
+
+The mean arrivals are in ps from the edge at the pin, over the rising-edge flip-flops of each clock, each midway between
+its early and late arrival, on the parasitics that the sign-off extracted from the layout of release 1.2.1 (run
+signoff-15). Clock gates and SRAMs are not counted.
+
+.. table:: Port drive
+
+   =========  =================  =====
+   direction  driving cell       load
+   =========  =================  =====
+   input      BUFx4_ASAP7_75t_L
+   output                        5
+   =========  =================  =====
 
 .. table:: Port budgets in functional mode
 
-   ========================================================  =====  =============  ==============  =============================================
-   ports                                                     clock  input delay    output delay    notes
-                                                                    max / min      max / min
-   ========================================================  =====  =============  ==============  =============================================
-   ``tx_*``, ``rx<b>_in_*``                                  clk    270 / 0 ps                     a register within 10 um of the pin
-   ``rx<b>_out_*``                                           clk                   370 / 0 ps      launched from a register within 10 um
-   ``scan_en``, ``test_mode``, ``scan_in[15:0]``             clk    270 / 0 ps                     held at 0 in functional mode
-   ``scan_out[15:0]``                                        clk                   370 / 0 ps
-   ``rst_n``                                                 clk    270 / 0 ps                     reaches the reset synchronizers within one
-                                                                                                   period of the mean clock arrival, no hold
-                                                                                                   check
-   AHB-Lite inputs and ``hresetn``                           hclk   2000 / 0 ps
-   ``hrdata``, ``hreadyout``, ``hresp``                      hclk                  2000 / 0 ps     straight from flip-flops
-   ``scan_in[16]``                                           hclk   270 / 0 ps
-   ``scan_out[16]``                                          hclk                  370 / 0 ps
-   ========================================================  =====  =============  ==============  =============================================
+   =====  =========  =========  ==========  ==========  ========================================================================
+   clock  input max  input min  output max  output min  ports
+   =====  =========  =========  ==========  ==========  ========================================================================
+   clk    270        0                                  ``tx_*``, ``rx*_in_*``
+   clk                          370         0           ``rx*_out_*``
+   clk    270        0                                  ``scan_en``, ``test_mode``, ``scan_in[0:15]``
+   clk                          370         0           ``scan_out[0:15]``
+   clk    270        0                                  ``rst_n``
+   hclk   2000       0                                  ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+                                                        ``hwdata``, ``hready``, ``hresetn``
+   hclk                         2000        0           ``hrdata``, ``hreadyout``, ``hresp``
+   hclk   270        0                                  ``scan_in[16]``
+   hclk                         370         0           ``scan_out[16]``
+   =====  =========  =========  ==========  ==========  ========================================================================
 
-``hresetn`` also releases the fabric reset synchronizer on ``clk``, so that path is bounded to 2,678 ps after the mean
-``hclk`` arrival, with no hold check. Clock uncertainty is 20 ps for setup and 8 ps for hold on ``clk``, and 120 ps and 8 ps
-on ``hclk``. In scan shift both clocks run at 100 MHz, ``scan_en``, ``rst_n`` and ``hresetn`` are held high, and every port
-has 3,000 ps on each side.
+The sample ports have a register within 10 um of the pin, and ``hrdata``, ``hreadyout`` and ``hresp`` come straight from
+flip-flops. In scan shift both clocks run at 100 MHz, and every port has 3,000 ps on each side. From release 1.2.1
+``scan_en`` is timed in shift like the other tester inputs, where the earlier releases hold it high.
+
+.. table:: Port budgets in scan shift
+
+   =====  =========  =========  ==========  ==========  ========================================================================
+   clock  input max  input min  output max  output min  ports
+   =====  =========  =========  ==========  ==========  ========================================================================
+   clk    3000       0                                  ``tx_*``, ``rx*_in_*``, ``scan_en``, ``test_mode``, ``rst_n``, ``scan_in[0:15]``
+   clk                          3000        0           ``rx*_out_*``, ``scan_out[0:15]``
+   hclk   3000       0                                  ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+                                                        ``hwdata``, ``hready``, ``hresetn``, ``scan_in[16]``
+   hclk                         3000        0           ``hrdata``, ``hreadyout``, ``hresp``, ``scan_out[16]``
+   =====  =========  =========  ==========  ==========  ========================================================================
+
+.. table:: Ports held constant
+
+   =============  =====  =====
+   port           mode   value
+   =============  =====  =====
+   ``scan_en``    func   0
+   ``test_mode``  func   0
+   ``rst_n``      shift  1
+   ``hresetn``    shift  1
+   =============  =====  =====
+
+.. table:: Untimed pins
+
+   =====  ==============================================  ==========================================
+   mode   pins                                            reason
+   =====  ==============================================  ==========================================
+   func   ``scan_en``, ``test_mode``                      held at 0
+   func   ``hburst``, ``hprot``, ``htrans[0]``            not read by the slave
+   shift  ``rst_n``, ``hresetn``                          held at 1
+   shift  ``test_mode``                                   reaches only the reset bypass gates, which
+                                                          the resets held at 1 close
+   shift  ``hburst``, ``hprot``, ``htrans[0]``            not read by the slave
+   =====  ==============================================  ==========================================
+
+The clocks are asynchronous to each other. A path from a port on one clock to a register on the other is bounded
+instead of timed against a clock edge, and has no hold check. The resets end at synchronizers that take them
+asynchronously, and ``scan_en`` also reaches the 84 flip-flops of chain 16 and the clock gates on ``hclk``. Each bound
+counts from the mean arrival of the port's own clock, as its input delay does.
+
+.. table:: Bounded paths
+
+   ===========  ========  =====  ========  ==========
+   port         to clock  mode   bound     hold check
+   ===========  ========  =====  ========  ==========
+   ``rst_n``    clk       func   678       none
+   ``rst_n``    hclk      func   678       none
+   ``hresetn``  clk       func   2678      none
+   ``scan_en``  hclk      shift  10000     none
+   ===========  ========  =====  ========  ==========
+
+The Liberty views cannot state these bounds, so they give a check against the clock edge on each instead. The parent's
+constraints must set them as ``set_max_delay -ignore_clock_latency`` from the port, with the mean arrival added as the
+port's input delay adds it, and ``set_false_path -hold`` from the port. The views' folder has them ready for each mode
+and corner (``thc_parent_func_ss.sdc`` and so on).
 
 Resets
 ======
