@@ -182,10 +182,26 @@ flip-flops. The SRAM clock pin slew is held to 60 ps at TT; on release 1.0 it is
 The sign-off's own mean clock arrival at the port registers is 287.9 ps at SS, 221.2 ps at TT and 184.3 ps at FF
 (signoff-6), over its 329 port registers.
 
+Release 1.2.1 keeps every clock net of 1.2. Its insertion from a BUFx4_ASAP7_75t_L at each clock pin, on the parasitics
+that the sign-off extracted from it, early arrival at the earliest flip-flop and late at the latest (run readback-1):
+
+.. table:: Insertion delay from the pin (ps, sign-off's parasitics, release 1.2.1)
+
+   =================================  ==============  ==============  ==============
+   sinks                              SS              TT              FF
+   =================================  ==============  ==============  ==============
+   ``clk``, 14,585 flip-flops         249.7 to 324.8  192.6 to 251.7  158.5 to 215.5
+   ``clk``, mean                      286.3           220.4           183.8
+   ``hclk``, 86 flip-flops            50.0 to 61.6    37.2 to 45.7    29.9 to 36.7
+   ``hclk``, mean                     55.8            41.4            33.3
+   =================================  ==============  ==============  ==============
+
+The Liberty views of 1.2.1 state these as their clock tree paths, within 0.9 ps at the slew that the BUFx4 gives.
+
 The input and output delays of the sample ports count from the mean clock arrival inside the block. The parent must
 therefore clock the registers on its side of these ports about one port register mean later than the edge at the ``clk``
-pin (about 290 ps at SS), or take the difference out of its own budgets. Insertion of ``hclk`` was not measured, because the AHB-Lite budgets
-leave half of its period to each side.
+pin (about 290 ps at SS), or take the difference out of its own budgets. The same holds for ``hclk``, whose insertion is
+given above for 1.2.1.
 
 Port budgets
 ============
@@ -217,7 +233,7 @@ read-back of release 1.2.1 writes its parent's constraints from them alone.
 
 The mean arrivals are in ps from the edge at the pin, over the rising-edge flip-flops of each clock, each midway between
 its early and late arrival, on the parasitics that the sign-off extracted from the layout of release 1.2.1 (run
-signoff-15). Clock gates and SRAMs are not counted.
+readback-1). Clock gates and SRAMs are not counted. Each clock pin is driven by a BUFx4_ASAP7_75t_L.
 
 .. table:: Port drive
 
@@ -357,6 +373,14 @@ lengths on the same pins, each starting and ending at the flip-flops nearest its
 open on it. Shift is timed at 100 MHz on both clocks, where sign-off run signoff-6 found +394.0 ps of setup slack at SS.
 The scan flush bench passed on all 17 chains of the same layout.
 
+Up to release 1.2 the shift constraints hold ``scan_en`` high, so its own paths are not timed. From 1.2.1 it is a tester
+input on ``clk`` with 3,000 ps late and 0 ps early after the mean clock arrival, like the scan data, and its path into
+chain 16 and the gates on ``hclk`` is bounded to one shift period (10,000 ps after the mean ``clk`` arrival) with no
+hold check (Port budgets). On the 1.2 layout it missed hold at FF by 11.8 ps at two flip-flops of the steering next to
+the pin; the hold buffer of release 1.2.1 lifts them to +28.6 ps (run eco-2). In 1.2.1 shift has +439.5 ps of setup
+slack at SS and +7.4 ps of hold at FF, both on register paths; ``scan_en`` itself has +5,512.9 ps of setup into the
+``clk`` registers and +6,608.1 ps inside its bound at SS.
+
 Power
 =====
 
@@ -407,6 +431,30 @@ Keep-outs
 The LEF obstructs M1 to M8 over the whole die, and M9 everywhere except the supply straps, so nothing of the parent routes
 over the block. Each strap's column is left open on M9 up to the die edge, so a parent strap on M9 can run onto it, and the
 straps can also be reached from above through V9. Signal pins are reached from outside the die edge on their own layer.
+Up to 1.2 each column is open exactly as wide as its strap, so a parent strap of the same width abuts the obstruction,
+which the router counts as 70 faults on M9, two a strap. The 1.2.1 abstract opens 1.0 um more on each side, the M9
+spacing of wide metal, and is otherwise equal to 1.0's; the block has no M9 metal but the straps.
+
+Read-back
+=========
+
+Release 1.2.1 reads its views back as a chip does (run readback-1). A parent with one ``thc`` instance and every pin on
+a parent port takes its constraints from the tables above alone. It is timed at SS and FF in both modes, once with the
+block as its Liberty view, not derated, and once flat on the sign-off's parasitics with the block's derates, and the two
+are compared per pin, clock, check and edge with no parent exception in the way. No check was found in one run alone,
+the most optimistic Liberty check is +0.68 ps at SS and +0.45 ps at FF (``hrdata`` output hold), and the most
+pessimistic -14.66 ps (the hold of ``htrans[1]`` into ``hresp``, where the model writer's timer reads the kit's
+conditional AO arcs differently from the sign-off's). The unchecked pins are those of the Untimed pins table, and each
+view's clock tree paths are within 0.9 ps of the flat flip-flop arrivals. Each constraint file of a mode and corner,
+read with ``thc.v`` and ``thc.spef``, gives the sign-off's slack at every endpoint within 1 ps. The abstract, read into
+a larger parent floorplan, has every signal pin on its stated edge and layer, every pin net routed from the parent edge
+with no fault, and a parent M9 strap on each supply strap.
+
+The released views of 1.0, 1.1 and 1.2 were read back the same way once and kept as they are: their Liberty views keep
+the false hold arc of ``hresetn`` on ``clk``, call the reset synchronizers' recovery checks setup checks, and state
+clock-to-output arcs and clock tree paths from the flow's extraction without the block's derates (clock-to-output up
+to 36.0 ps optimistic at SS on 1.0 and 1.1 and 33.9 ps on 1.2, and a latest clock tree path 23.6 to 28.5 ps short of
+the latest flip-flop), and their abstracts give the 70 M9 faults above.
 
 What was not checked
 ====================
@@ -416,6 +464,7 @@ What was not checked
 * The drc check ran on 64 of the die's 320 windows, and 51,974 markers in rules that the kit's stock blocks break too were
   not judged (signoff-6). Four more seeds on the same GDS are recorded with the runs.
 * The SRAMs have no layout, so the GDS and the layout checks take them as their LEF pins.
-* Insertion delay of ``hclk`` was not measured.
 * Scan capture and fault coverage were not checked. The flush checks shifting alone, in zero delay.
-* The views were not read back into a parent, and no parent-level timing was run with them.
+* The read-back compares the Liberty views at SS and FF only, and with the notes' BUFx4 driver on every input; the
+  views' input hold checks are set for that driver.
+* Hold from ``scan_en`` into the ``hclk`` registers is not checked, since that path is a bounded crossing.

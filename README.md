@@ -20,18 +20,21 @@ signoff-9). The placement of releases 1.0 and 1.1 is in `doc/images/thc_units.pn
 
 ## Status
 
-Release 1.2 is signed off. It is the function of release 1.1 in a new layout in which each SRAM macro's clock runs only
-in the cycles that read or write it, which takes the power at SS from 137.1 to 97.8 mW. From a clean checkout of commit
-b78b214, `make signoff` built the 1.2 layout and signed it off with `signoff/thc-1.2.toml` and every own check (run
-signoff-14), and `signoff run signoff/thc-1.2.toml --release --out build/signoff/release-1.2` ended with `SIGNOFF PASS`
-(run release-1.2). `make signoff-1.0` (run signoff-12) and `make signoff-1.1` (run signoff-13) passed again on clean
-clones with their records compared. `signoff/pending` is empty.
+Release 1.2.1 is signed off. It is the layout of release 1.2 with one hold buffer added on the scan enable by ECO, and
+hand-off views that are written from the sign-off's own parasitics, corrected where the model writer leaves out the
+constraints, and read back in a parent. Its shift constraints time `scan_en` as a tester input instead of holding it
+high, which found two hold misses at FF that the ECO mends (run eco-2). From a clean checkout of commit 6ddfd4e,
+`make signoff` built the 1.2 layout and the ECO, wrote and read back the views and signed 1.2.1 off with
+`signoff/thc-1.2.1.toml` and every own check (run signoff-16), and `signoff run signoff/thc-1.2.1.toml --release
+--out build/signoff/release-1.2.1` ended with `SIGNOFF PASS` (run release-1.2.1). `make signoff-1.2` passed again on a
+clean clone with its record compared (run signoff-15). `signoff/pending` is empty.
 
 | release | commit | tag | built by | signed off in |
 |---|---|---|---|---|
 | 1.0 | 80f094a | none | `make gds views` (the flow) | signoff-7 and release-1; again signoff-10 and signoff-12 |
 | 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1; again signoff-11 and signoff-13 |
-| 1.2 | b78b214 | none | `make RELEASE=1.2 gds views` (the flow, from the 1.1 function) | signoff-14 and release-1.2 |
+| 1.2 | b78b214 | none | `make RELEASE=1.2 gds views` (the flow, from the 1.1 function) | signoff-14 and release-1.2; again signoff-15 |
+| 1.2.1 | 6ddfd4e | none | `make RELEASE=1.2.1 eco gds views` (the layout of 1.2 with the ECO of run eco-2) | signoff-16 and release-1.2.1 |
 
 Release 1.1 changed the clear rule of the adaptation as an ECO on the routed 1.0 layout: when `ADAPT` applies as 1
 again after 0, the adaptation is cleared after the solve due at that boundary (specification, *Clears and restarts*).
@@ -50,6 +53,16 @@ buffer of its own from the tree level that lands the macro pin among its leaf's 
 equals 1.0's byte for byte. No flip-flop group was gated besides the macros, since none that the free-running clock
 drives draws 1 mW (run power-2).
 
+Release 1.2.1 changes no RTL, bench, model or case. Its layout is the routed 1.2 database with one HB2xp67 on the
+scan enable's net into the SE pins of `ring[24][31]` and `ring[25][31]` of the steering, placed with every other cell
+locked and routed with every clock net held, under a frozen table against 1.2 (`tools/eco_hold.mk`, run eco-2). Its
+views are written from a sign-off run of the parasitics alone, one session a mode and corner, and
+`scripts/liberty_fix.py` removes the hold arcs that the constraints make false, makes the reset synchronizers' checks
+recovery checks, derates the clock-to-output arcs and clock tree paths that the writer leaves without the derates, and
+raises each input's hold to what the writing session measured under the parent's driver. The read-back builds a parent
+from the integration notes' tables alone and times it with the block as its Liberty view and flat, at SS and FF in both
+modes, and reads the abstract into a parent floorplan and routes every pin (run readback-1).
+
 The RTL of 1.0 was frozen at 3ac258d and changed once after the freeze, in c3a8a80 and 5a5e923 (run rtl-1). The
 outline is fixed at 1.2 to 1 from 62.5% starting utilization after the scan swap: core 186.624 x 155.52 um, die
 190.944 x 159.84 um, die area 30,520 um2.
@@ -57,18 +70,22 @@ outline is fixed at 1.2 to 1 from 62.5% starting utilization after the scan swap
 ## Targets and results
 
 The figures of release 1.2 are those of run signoff-14 (`make signoff` on a clean checkout of commit b78b214) unless
-the cell names another run, and those of release 1.1 are from signoff-9. The SRAM views are typical only, so every
+the cell names another run, and those of release 1.1 are from signoff-9. Release 1.2.1 has the figures of 1.2 but where
+a row names it (run signoff-16, on the ECO layout). The SRAM views are typical only, so every
 timing and power figure that rests on them is an estimate.
 
 | target | specification | 1.2 | 1.1 |
 |---|---|---|---|
 | power at SS | at most 100 mW in 1.2 (goal of `signoff/thc-1.2.toml`) | 97.8 mW, of it 20.7 mW on the SRAM clock pins and 22.5 mW assumed for the macros (breakdown in run power-2) | 137.1 mW, 59.6 mW on the SRAM clock pins (run power-1) |
-| main clock | 678.168 ps at SS | setup +17.9 ps at SS, +162.4 ps at TT, +196.2 ps at FF | +11.9 / +161.3 / +196.0 ps |
+| main clock | 678.168 ps at SS | setup +17.9 ps at SS, +162.4 ps at TT, +196.2 ps at FF; 1.2.1: +17.9 / +162.3 / +196.5 ps | +11.9 / +161.3 / +196.0 ps |
 | accumulator group | inside the main clock | setup +84.4 / +264.2 / +355.9 ps, hold +28.5 / +15.7 / +9.0 ps at SS / TT / FF | setup +85.3 / +252.9 / +343.0 ps, hold +33.5 / +18.7 / +10.4 ps |
 | hold | met at every corner | +18.5 ps at SS, +12.5 ps at TT, +7.4 ps at FF | +22.6 / +12.5 / +7.3 ps |
 | hold into the macro inputs at FF | met | +11.7 ps (`make macro-hold`) | +8.7 ps, 1.0 layout (`make macro-hold` on the FF parasitics of signoff-12, run after it) |
 | SRAM gate enables at SS | met | setup +79.1 ps, hold +180.9 ps; the chip enables +142.5 ps and +95.4 ps (`make macro-timing`) | chip enables +117.6 ps setup, on the SS parasitics of signoff-13 by hand with the same setup |
-| scan shift at 100 MHz | met | setup +439.5 ps at SS, hold +7.4 ps at FF | +394.0 ps, +7.3 ps |
+| scan shift at 100 MHz | met | setup +439.5 ps at SS, hold +7.4 ps at FF; the same in 1.2.1 with `scan_en` timed | +394.0 ps, +7.3 ps |
+| `scan_en` in shift (1.2.1) | timed as a tester input, 3,000 / 0 ps | 1.2.1: hold +28.6 ps at FF at the mended SE pins (1.2 layout: -11.8 ps), setup +5,512.9 ps at SS into the `clk` registers, +6,608.1 ps inside its bound of one shift period into the `hclk` registers | held at 1, not timed |
+| hand-off views read back (1.2.1) | Liberty within 2 ps optimistic of flat timing | most optimistic +0.68 ps (SS) and +0.45 ps (FF), most pessimistic -14.66 ps, in both modes; insertion within 0.9 ps; constraints within 1 ps of the sign-off at every endpoint; every pin routed from the parent edge (run readback-1) | not read back |
+| `hclk` insertion (1.2.1) | reported | 50.0 to 61.6 ps at SS, 37.2 to 45.7 ps at TT, 29.9 to 36.7 ps at FF over its 86 flip-flops, from a BUFx4 at the pin (run readback-1) | not measured |
 | placed cells | about 85,000 | 93,716 with taps, tree and repair (82,775 synthesized) | 95,625 (83,450) |
 | lane count | 2 to 8, nearest 85,000 cells | 6 | 6 |
 | core utilization | 63% at the start | 62.7% at the start, 67.0% routed | 62.5%, 67.5% |
@@ -102,18 +119,26 @@ both timing views are committed in `views/`, `views-1.1/` and `views-1.2/`, and 
 with fresh ones. The three abstracts are equal byte for byte. The timing views of
 1.1 differ from 1.0's by up to 6.4 ps (the setup of `rx0_in_i[11]` at SS) and in the area (0.45 um2 more): the flow's
 extraction of 1.1 differs from 1.0's on 1,397 nets, by up to 7.6 fF on the rerouted `net4146` and by 1.2 fF on the
-input buffer net of `rx0_in_i[11]`. The timing views of 1.2 come from a layout of their own. `doc/integration.rst` is the
+input buffer net of `rx0_in_i[11]`. The timing views of 1.2 come from a layout of their own. `make RELEASE=1.2.1 views`
+writes those of 1.2.1 into `build/thc-1.2.1/views/` from the sign-off's parasitics (a `signoff run --only parasitics`
+into `build/signoff/parasitics-1.2.1`), with views of scan shift beside the functional ones, the constraints one file a
+mode and corner, and the parent's bounded paths; its abstract differs from 1.0's only in the M9 obstruction, which
+leaves 1.0 um beside each supply strap (`make RELEASE=1.2.1 abstract-pins`). The views of 1.0 to 1.2 stay as handed
+off; what the read-back finds in them is listed under known weaknesses. `doc/integration.rst` is the
 reference for chip integration: pins, clock insertion, port budgets, resets, scan, supplies and keep-outs.
 
 | view | file | make target | committed |
 |---|---|---|---|
 | layout | `thc.gds` | `make views` (from `make gds`) | no |
-| abstract | `thc.lef` | `make views` | `views/thc.lef`, `views-1.1/thc.lef`, `views-1.2/thc.lef` |
-| timing at SS (0.63 V, 100 C) | `thc_ss.lib` | `make views` | `views/thc_ss.lib`, `views-1.1/thc_ss.lib`, `views-1.2/thc_ss.lib` |
-| timing at FF | `thc_ff.lib` | `make views` | `views/thc_ff.lib`, `views-1.1/thc_ff.lib`, `views-1.2/thc_ff.lib` |
+| abstract | `thc.lef` | `make views` | `views/`, `views-1.1/`, `views-1.2/`, `views-1.2.1/` |
+| timing at SS (0.63 V, 100 C) | `thc_ss.lib` | `make views` | `views/`, `views-1.1/`, `views-1.2/`, `views-1.2.1/` |
+| timing at FF | `thc_ff.lib` | `make views` | `views/`, `views-1.1/`, `views-1.2/`, `views-1.2.1/` |
+| scan shift timing at SS and FF (1.2.1) | `thc_shift_ss.lib`, `thc_shift_ff.lib` | `make RELEASE=1.2.1 views` | `views-1.2.1/` |
 | netlist | `thc.v` | `make views` (from `make eco`) | no |
-| parasitics | `thc.spef` | `make views` (from `make eco`) | no |
-| constraints | `thc.sdc` | `make views` | no |
+| parasitics | `thc.spef` | `make views`; in 1.2.1 the sign-off's | no |
+| constraints | `thc.sdc` (1.0 to 1.2) | `make views` | no |
+| constraints of each mode at SS, TT and FF (1.2.1) | `thc_func_ss.sdc` to `thc_shift_ff.sdc` | `make RELEASE=1.2.1 views` | no |
+| bounded paths for a parent, each mode at SS and FF (1.2.1) | `thc_parent_func_ss.sdc` to `thc_parent_shift_ff.sdc` | `make RELEASE=1.2.1 views` | no |
 
 Every figure of the views that rests on the SRAMs' typical-only timing and power views is an estimate. The C model
 is in `model/` and the run records in `runs/`; both go with the hand-off as they are.
@@ -131,18 +156,22 @@ remains open is listed under known weaknesses.
 
 ## Known weaknesses
 
-- The 1.2 RTL was not proved equal to the 1.1 RTL. With clock gates taken as enables, the equivalence tool still
-  compares the macros at their pins, and their clock pins differ; it cannot know that a macro does nothing while its
-  chip enable is low. The gating of the macros rests on the testbench and on the two faults of the 1.2 configuration
-  (a gate enabled one cycle late, and the read data on the gated clock), which the bench catches. With the macro
-  clock pins put back on `clk` in a copy of the netlist, the rest of the change proved equivalent (`tools/README.rst`).
+- The 1.2 RTL is proved equal to the 1.1 RTL only apart from the gating of the macro clocks. The equivalence checker
+  compares the macros at their pins and cannot know that a macro does nothing while its chip enable is low. So
+  `make RELEASE=1.2 equivalence-1.1` puts the 15 macro clock pins back on `clk` in a copy of the routed 1.2 netlist and
+  proves that copy equal to the 1.1 RTL; its bad input leaves one macro clock on its gate and must be refuted
+  (`tools/README.rst`). The gating itself is left out of the proof and rests on the testbench and on the two faults of
+  the 1.2 configuration (a gate enabled one cycle late, and the read data on the gated clock), which the bench catches.
 - The power goal of 1.2 is met by 2.2 mW (97.8 of 100 mW), and 22.5 mW of the total is the power that the limits
   assume for the macros, which no design change reaches.
-- The static drop on VSS rose from 1.50% to 1.71% in 1.2, at a point among the capture unit's read multiplexers, while
-  VDD fell from 1.79% to 1.31%; the cause of the rise on VSS was not traced.
+- The static drop on VSS rose from 1.50% to 1.71% in 1.2 while VDD fell. The rows east of `u_capture_ram[3]` and
+  `[8]` start 0.216 um further east than in 1.1 and miss the VSS strap at x = 115.86 um, so 160 VSS rails there are fed
+  from one end under four clock buffers (run ir-1). The mend for the next layout release, not tried, is to run the
+  rows and rails through the macro halos to the macro edge and to check in the grid stage that no cell is more than
+  3.4 um of rail from a via stack. 1.2.1 keeps the 1.2 grid.
 - The 1.2 mutants of the SRAM gates hold a gate open; the sign-off sets them aside as changing only a RAM's clock while
-  idle (19 set aside by rule in the default draw). The seven survivors are those of 1.1. The `--seed 2` draw was not
-  run on 1.2.
+  idle (19 set aside by rule in the default draw). The seven survivors are those of 1.1. The `--seed 2` draw catches 27 of
+  30 and 19 of 20 on 1.2 (run mutants-3; survivors 6, 14, 27 and 93), against 27 of 30 and 18 of 20 on 1.0.
 - The sign-off rtl check passes, but 2,384 of its 44,810 compare points (2,385 in 1.1, signoff-8; 2,383 of 44,825 in
   1.2, signoff-14) rest on 20,000
   random cycles rather than a proof. They are all products and sums behind the multipliers, whose upper bits its SAT sweep (conflict limit 3,000)
@@ -182,8 +211,23 @@ remains open is listed under known weaknesses.
   parent's grid, and in 1.2 1.8 mV on VSS.
 - The drc check judges 64 of the die's 320 windows a run; four more seeds (2 to 5) were run on the GDS of
   signoff-6 and passed, 64 windows each, which need not be disjoint (`runs/drc-seeds.rst`). Markers in rules that the kit's stock blocks break too (50,669 in signoff-6) are not judged.
-- The timing views drop the exceptions with `-to`, so `hresetn` keeps a hold arc to `clk` that the constraints make
-  false. The views were not read back into a parent.
+- The released timing views of 1.0, 1.1 and 1.2 come from the flow's extraction and the model writer's output as it
+  stands. Read back in the parent of 1.2.1 (run readback-1), each keeps the hold arc of `hresetn` on `clk` that the
+  constraints make false, calls the reset synchronizers' recovery checks setup checks, and states clock-to-output arcs
+  and clock tree paths without the block's derates (clock-to-output up to 36.0 ps optimistic at SS on 1.0 and 1.1 and
+  33.9 ps on 1.2; the latest clock tree path 23.6 to 28.5 ps short of the latest flip-flop); their abstracts make 70 M9 faults against a parent's straps, two
+  at each strap. Their files are not changed.
+- The parent is timed in openroad, the sign-off's timer, and the views are written by the router's, which reads the
+  kit's conditional AO arcs differently: three AHB hold checks into `hresp` (`hready`, `hsel`, `htrans[1]`) are 14.7 ps
+  pessimistic in the Liberty view at SS, and are listed, not failed. The constraints of each mode and corner are
+  written in openroad for the same reason.
+- The views' input hold checks are raised to what the writing session measured with a BUFx4_ASAP7_75t_L, the notes'
+  driver, on every input; a parent that drives a pin harder or softer is not covered by that step.
+- `scan_en` reaches the 84 flip-flops of chain 16 and the `hclk` clock gates as a crossing bounded to one shift
+  period, without a hold check, as the other crossings between the clocks.
+- After the ECO of 1.2.1, setup at TT reads +162.3 ps against 162.4 ps on 1.2: rerouting the scan enable's root net
+  changed the coupling on 1,321 nets and the reference register of the port budgets (run eco-2). The ECO's selection
+  refuses an endpoint that is not on the scan enable's tree, but no bad input shows that refusal.
 
 ## Building and testing
 
@@ -202,15 +246,19 @@ copy, `signoff run signoff/thc-1.1.toml --only lock,design,bench`, the ECO with 
 exception checks, the harmonic generator's assertion test, the 1.1 equivalence check and the 1.1 views with their
 check. Last it builds release 1.2: the patched copy with the comparison of its bench and cases (and its bad input),
 `signoff run signoff/thc-1.2.toml --only lock,design,bench`, the 1.2 layout through the ECO stage with its route
-gate, the 1.2 equivalence check, and the 1.2 views with the abstract's comparison with `views/thc.lef` and the views
-check. On a clean clone of commit 7b38c8c with an empty HOME, through `.ci/run` and with nothing else running, it
+gate, the 1.2 equivalence check, the 1.2 views with the abstract's comparison with `views/thc.lef` and the views
+check, and the proof of 1.2 against the 1.1 RTL with its macro clocks on `clk` (`make RELEASE=1.2 equivalence-1.1`).
+For release 1.2.1 it runs the hold ECO with its route gate and the two bad inputs of its selection and check, the
+equivalence of the ECO netlist, and the 1.2.1 abstract with its pin comparison and its read-back into a parent
+floorplan (`make abstract-readback abstract-readback-bad`). The read-back of the timing views needs the sign-off's
+parasitics and runs in `make signoff`. On a clean clone of commit 7b38c8c with an empty HOME, through `.ci/run` and with nothing else running, it
 passed in 18.7 minutes on a 15-core machine (layout stages on 8 threads, the equivalence on 4, run ci-2), so no own
 check had to move to `make signoff`; the views of all three releases that it wrote equal the committed ones byte for
 byte. Without release 1.2 it had taken 12.9 minutes (run ci-1, commit 30fd600).
 
-The make targets build release 1.0 unless `RELEASE=1.1` or `RELEASE=1.2` is given, which takes the build folder
-`build/thc-1.1` or `build/thc-1.2`, the design file of that release's patched copy and `signoff/thc-1.1.toml` or
-`signoff/thc-1.2.toml`.
+The make targets build release 1.0 unless `RELEASE=1.1`, `RELEASE=1.2` or `RELEASE=1.2.1` is given, which takes the
+build folder `build/thc-1.1`, `build/thc-1.2` or `build/thc-1.2.1`, the design file of that release's patched copy
+(1.2.1 takes 1.2's) and its configuration in `signoff/`.
 
 | target | builds |
 |---|---|
@@ -223,7 +271,12 @@ The make targets build release 1.0 unless `RELEASE=1.1` or `RELEASE=1.2` is give
 | `make RELEASE=1.1 views-commit` | copies fresh 1.1 views into `views-1.1/` |
 | `make power-source` | the 1.2 copy `build/thc-1.2/src/` of the 1.1 copy, its design file and the comparison of its bench |
 | `make RELEASE=1.2 gds views` | the 1.2 layout to GDS and its views, in `build/thc-1.2` |
-| `make signoff` | the newest release, 1.2: its layout, `signoff run signoff/thc-1.2.toml` and every own check on 1.2 |
+| `make signoff-1.2` | release 1.2 as released: its layout, `signoff run signoff/thc-1.2.toml` and every own check on 1.2 |
+| `make RELEASE=1.2.1 eco gds views` | the hold ECO on the routed 1.2 database, its GDS, and the views from a parasitics-only sign-off run |
+| `make RELEASE=1.2.1 readback-timing readback-timing-bad` | the parent timed with the Liberty views and flat, compared, with the two bad views |
+| `make RELEASE=1.2.1 abstract-readback abstract-readback-bad` | the abstract in a parent floorplan, every pin routed, with four bad abstracts |
+| `make RELEASE=1.2.1 sdc-replay sdc-replay-bad` | the constraints of each mode and corner timed against the sign-off's endpoints |
+| `make signoff` | the newest release, 1.2.1: the 1.2 layout, the ECO, the views, `signoff run signoff/thc-1.2.1.toml` and every own check, the read-backs included |
 | `make RELEASE=1.2 views-commit` | copies fresh 1.2 views into `views-1.2/` |
 
 A whole sign-off took 60 to 75 minutes and up to 14 GB under load in earlier runs, most of it the rtl check, and 42 to 54
@@ -254,7 +307,7 @@ layout or ECO stage writes its own database, so a stage can be run again alone.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts from floorplan to ECO, the 1.1 ECO stages, the 1.2 macro gate stages, and the views |
-| `views/`, `views-1.1/`, `views-1.2/` | committed abstract and timing views of each release |
+| `views/`, `views-1.1/`, `views-1.2/`, `views-1.2.1/` | committed abstract and timing views of each release |
 | `eco/` | the release 1.1 and 1.2 patches and their fault patches |
 | `signoff/` | sign-off configuration, locked limits, open items (none) |
 | `scripts/` | own layout checks, route gate, netlist edits for bad inputs, picture |
