@@ -42,3 +42,9 @@ signoff-13,2026-12-24,db07cfd,sign-off,95625,14166.5,186.62 x 155.52,67.5,11.9,0
 signoff-14,2026-12-24,b78b214,sign-off,93716,14044.7,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"make signoff (release 1.2) on a clean clone with an empty HOME: SIGNOFF PASS, 31 checks with the power goal (97.8 of 100 mW), 2 faults and record 18 of 18; every own check passed; 52 min"
 release-1.2,2026-12-24,b78b214,sign-off release,93716,14044.7,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"signoff run --release of signoff/thc-1.2.toml on the clean clone after make signoff: SIGNOFF PASS, 31 checks passed; 25 min"
 ci-2,2026-12-24,7b38c8c,test,93716,14044.7,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME, alone on 15 cores: passed in 18.7 min with the 1.2 stages; views of 1.0, 1.1 and 1.2 equal the committed ones; flow extraction of 1.2"
+signoff-15,2026-12-24,e41de18,sign-off,93716,14044.7,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"make signoff-1.2 (release 1.2 as released) on a clean clone with an empty HOME: SIGNOFF PASS, 31 checks, record 18 of 18; every own check passed"
+eco-2,2026-12-24,37fb48f,ECO,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"release 1.2.1 hold ECO on the routed 1.2 layout: 1 HB2xp67 on the scan enable into 2 SE pins, 2 nets rerouted, every clock net equal; shift hold at FF -11.8 to +28.6 ps on the sign-off's parasitics"
+mutants-3,2026-12-24,b78b214,mutants,,,,,,,,,,,"--seed 2 mutant draw on release 1.2: 27 of 30, 19 of 20; survivors 6, 14, 27, 93"
+ir-1,2026-12-24,b78b214,power,,,,,,,,,,,"trace of the 1.2 VSS drop rise: 160 VSS rails east of capture_ram[3] and [8] fed from one end, the VSS strap at x 115.86 um missed by the rows"
+readback-1,2026-12-24,6ddfd4e,views,,,,,,,,,,,"1.2.1 views read back in a parent: Liberty against flat at SS and FF in both modes, most optimistic +0.68 ps, most pessimistic -14.66 ps; constraints within 0.006 ps of the sign-off at every endpoint; abstract routed, 0 faults"
+ci-3,2026-12-24,6ddfd4e,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 38.2 min beside a whole sign-off and the record run (under load), with the 1.2.1 ECO, proofs and abstract read-back"

@@ -23,7 +23,7 @@ signoff-9). The placement of releases 1.0 and 1.1 is in `doc/images/thc_units.pn
 Release 1.2.1 is signed off. It is the layout of release 1.2 with one hold buffer added on the scan enable by ECO, and
 hand-off views that are written from the sign-off's own parasitics, corrected where the model writer leaves out the
 constraints, and read back in a parent. Its shift constraints time `scan_en` as a tester input instead of holding it
-high, which found two hold misses at FF that the ECO mends (run eco-2). From a clean checkout of commit 6ddfd4e,
+high, which found two hold misses at FF that the ECO mends (run eco-2). From a clean checkout of commit a0c9b89,
 `make signoff` built the 1.2 layout and the ECO, wrote and read back the views and signed 1.2.1 off with
 `signoff/thc-1.2.1.toml` and every own check (run signoff-16), and `signoff run signoff/thc-1.2.1.toml --release
 --out build/signoff/release-1.2.1` ended with `SIGNOFF PASS` (run release-1.2.1). `make signoff-1.2` passed again on a
@@ -34,7 +34,7 @@ clean clone with its record compared (run signoff-15). `signoff/pending` is empt
 | 1.0 | 80f094a | none | `make gds views` (the flow) | signoff-7 and release-1; again signoff-10 and signoff-12 |
 | 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1; again signoff-11 and signoff-13 |
 | 1.2 | b78b214 | none | `make RELEASE=1.2 gds views` (the flow, from the 1.1 function) | signoff-14 and release-1.2; again signoff-15 |
-| 1.2.1 | 6ddfd4e | none | `make RELEASE=1.2.1 eco gds views` (the layout of 1.2 with the ECO of run eco-2) | signoff-16 and release-1.2.1 |
+| 1.2.1 | a0c9b89 | none | `make RELEASE=1.2.1 eco gds views` (the layout of 1.2 with the ECO of run eco-2) | signoff-16 and release-1.2.1 |
 
 Release 1.1 changed the clear rule of the adaptation as an ECO on the routed 1.0 layout: when `ADAPT` applies as 1
 again after 0, the adaptation is cleared after the solve due at that boundary (specification, *Clears and restarts*).
@@ -148,7 +148,9 @@ is in `model/` and the run records in `runs/`; both go with the hand-off as they
 Release 1.0 is commit 80f094a. From a clean checkout of it, `make signoff` (run signoff-7) and then
 `signoff run signoff/thc.toml --release --out build/signoff/release` both ended with `SIGNOFF PASS`, 30 checks
 passed (`runs/release-1.rst`). Release 1.1 is commit 7bc5acc; its runs are recorded in `runs/release-1.1.rst`.
-Release 1.2 is commit b78b214; its runs are recorded in `runs/release-1.2.rst`. The commits after each release add
+Release 1.2 is commit b78b214; its runs are recorded in `runs/release-1.2.rst`. Release 1.2.1 is commit a0c9b89, the
+layout of 1.2 with the hold ECO of run eco-2 and views read back in a parent; its runs are recorded in
+`runs/release-1.2.1.rst`. The commits after each release add
 only run records and documents. Release 1.0 replays the logged solves when `ADAPT` is
 set again without a clear, and its tap then overshoots by about 6% at m = 3; release 1.1 mends this. Release 1.2
 has the function of 1.1 at 97.8 mW instead of 137.1 mW, the same abstract, and a tree with half the skew. What
@@ -221,6 +223,8 @@ remains open is listed under known weaknesses.
   kit's conditional AO arcs differently: three AHB hold checks into `hresp` (`hready`, `hsel`, `htrans[1]`) are 14.7 ps
   pessimistic in the Liberty view at SS, and are listed, not failed. The constraints of each mode and corner are
   written in openroad for the same reason.
+- The `thc.sdc` of 1.0 to 1.2, written in a session with both corners loaded, was not replayed against their
+  sign-offs; it is not committed, and the per-corner files of 1.2.1 replace it.
 - The views' input hold checks are raised to what the writing session measured with a BUFx4_ASAP7_75t_L, the notes'
   driver, on every input; a parent that drives a pin harder or softer is not covered by that step.
 - `scan_en` reaches the 84 flip-flops of chain 16 and the `hclk` clock gates as a crossing bounded to one shift
@@ -254,7 +258,9 @@ floorplan (`make abstract-readback abstract-readback-bad`). The read-back of the
 parasitics and runs in `make signoff`. On a clean clone of commit 7b38c8c with an empty HOME, through `.ci/run` and with nothing else running, it
 passed in 18.7 minutes on a 15-core machine (layout stages on 8 threads, the equivalence on 4, run ci-2), so no own
 check had to move to `make signoff`; the views of all three releases that it wrote equal the committed ones byte for
-byte. Without release 1.2 it had taken 12.9 minutes (run ci-1, commit 30fd600).
+byte. Without release 1.2 it had taken 12.9 minutes (run ci-1, commit 30fd600). With the 1.2.1 steps it passed on a
+clean clone of commit 6ddfd4e in 38.2 minutes while a whole sign-off and a record run shared the machine (run ci-3);
+it was not timed alone.
 
 The make targets build release 1.0 unless `RELEASE=1.1`, `RELEASE=1.2` or `RELEASE=1.2.1` is given, which takes the
 build folder `build/thc-1.1`, `build/thc-1.2` or `build/thc-1.2.1`, the design file of that release's patched copy
@@ -286,7 +292,10 @@ parasitics, with the flow's figures beside them) and the solver's timing at the 
 inputs, the hold into the macro inputs at FF, the netlist simulations, the equivalence check, the views check and the
 power breakdown (`build/*/power_breakdown.rst`), for 1.1 the assertion test, the abstract's equality with 1.0's and
 the ECO's clock wiring and exception checks with their bad inputs, and for 1.2 the assertion tests, the abstract's
-equality with 1.0's and the bench comparison's bad input. For 1.2 the clock report also holds the SRAM clock pin slew
+equality with 1.0's, the bench comparison's bad input and the proof against the 1.1 RTL with its bad input. For 1.2.1
+it runs the assertion tests, the ECO's two bad inputs, the abstract's pin comparison with 1.0's, the abstract and
+timing read-backs and the replay of the constraints against the sign-off's endpoints, each with its bad inputs, and
+the 1.2 checks of the bench and the proof against 1.1. For 1.2 the clock report also holds the SRAM clock pin slew
 to 60 ps at TT, and the macro timing report gives the SRAM gate enables. Every step
 runs, and any failure fails the target. `make model` rebuilds the C model and regenerates the 1.0 test cases, and
 `make -C model check` runs the model's own convergence checks. `make views-commit` copies fresh views into `views/`
