@@ -167,13 +167,14 @@ views-check: $(VIEW_FILES)
 views-check-bad: $(VIEW_FILES)
 	rm -rf $(BUILD)/views-bad
 	mkdir -p $(BUILD)/views-bad
-	cp $(BUILD)/views/thc.gds $(BUILD)/views/thc.v $(BUILD)/views/thc.sdc $(BUILD)/views-bad/
+	cp $(BUILD)/views/thc.gds $(BUILD)/views/thc.v $(filter %.sdc,$(VIEW_FILES)) $(BUILD)/views-bad/
 	sed -e '/^  PIN rx0_out_valid$$/,/^  END rx0_out_valid$$/d' -e 's/^  SIZE 190.944 BY/  SIZE 190.8 BY/' \
 	    $(BUILD)/views/thc.lef > $(BUILD)/views-bad/thc.lef
 	cp $(BUILD)/views/thc_ss.lib $(BUILD)/views-bad/thc_ff.lib
 	cp $(BUILD)/views/thc_ss.lib $(BUILD)/views-bad/thc_ss.lib
 	touch $(BUILD)/views-bad/thc.spef
-	tclsh scripts/views_check.tcl $(BUILD)/views-bad $(BUILD)/final.def > $(BUILD)/views-bad/check.log; test $$? -eq 1
+	VIEWS_CHECK_FILES="$(notdir $(VIEW_FILES))" tclsh scripts/views_check.tcl $(BUILD)/views-bad $(BUILD)/final.def \
+	    > $(BUILD)/views-bad/check.log; test $$? -eq 1
 	grep "FAIL thc.spef present and not empty" $(BUILD)/views-bad/check.log
 	grep "FAIL LEF size 190.8 x" $(BUILD)/views-bad/check.log
 	grep "FAIL pin rx0_out_valid of the DEF missing from the LEF" $(BUILD)/views-bad/check.log

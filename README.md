@@ -20,21 +20,24 @@ signoff-9). The placement of releases 1.0 and 1.1 is in `doc/images/thc_units.pn
 
 ## Status
 
-Release 1.2.1 is signed off. It is the layout of release 1.2 with one hold buffer added on the scan enable by ECO, and
-hand-off views that are written from the sign-off's own parasitics, corrected where the model writer leaves out the
+Release 1.2.1 is not yet closed. It is the layout of release 1.2 with one hold buffer added on the scan enable by ECO,
+and hand-off views that are written from the sign-off's own parasitics, corrected where the model writer leaves out the
 constraints, and read back in a parent. Its shift constraints time `scan_en` as a tester input instead of holding it
 high, which found two hold misses at FF that the ECO mends (run eco-2). From a clean checkout of commit a0c9b89,
-`make signoff` built the 1.2 layout and the ECO, wrote and read back the views and signed 1.2.1 off with
-`signoff/thc-1.2.1.toml` and every own check (run signoff-16), and `signoff run signoff/thc-1.2.1.toml --release
---out build/signoff/release-1.2.1` ended with `SIGNOFF PASS` (run release-1.2.1). `make signoff-1.2` passed again on a
-clean clone with its record compared (run signoff-15). `signoff/pending` is empty.
+`make signoff` built the 1.2 layout and the ECO, wrote the views and ran `signoff run signoff/thc-1.2.1.toml`, which
+ended with `SIGNOFF PASS`, 32 checks with the frozen table, the power goal, the faults and the record (run signoff-16).
+Every own check after it passed, the read-backs included, but the bad input of the views check, whose recipe still
+copied a `thc.sdc` that 1.2.1 no longer writes; the recipe was mended afterwards and passed alone on the same build, so
+`make signoff` has not yet passed whole on one commit. The release run (`signoff run signoff/thc-1.2.1.toml
+--release`) has not been made. Release 1.2 stays the signed-off release: `make signoff-1.2` passed again on a clean
+clone with its record compared (run signoff-15). `signoff/pending` is empty.
 
 | release | commit | tag | built by | signed off in |
 |---|---|---|---|---|
 | 1.0 | 80f094a | none | `make gds views` (the flow) | signoff-7 and release-1; again signoff-10 and signoff-12 |
 | 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1; again signoff-11 and signoff-13 |
 | 1.2 | b78b214 | none | `make RELEASE=1.2 gds views` (the flow, from the 1.1 function) | signoff-14 and release-1.2; again signoff-15 |
-| 1.2.1 | a0c9b89 | none | `make RELEASE=1.2.1 eco gds views` (the layout of 1.2 with the ECO of run eco-2) | signoff-16 and release-1.2.1 |
+| 1.2.1 (candidate) | a0c9b89 | none | `make RELEASE=1.2.1 eco gds views` (the layout of 1.2 with the ECO of run eco-2) | signoff-16 (SIGNOFF PASS; one own bad input failed on its recipe); release run not made |
 
 Release 1.1 changed the clear rule of the adaptation as an ECO on the routed 1.0 layout: when `ADAPT` applies as 1
 again after 0, the adaptation is cleared after the solve due at that boundary (specification, *Clears and restarts*).
@@ -148,9 +151,9 @@ is in `model/` and the run records in `runs/`; both go with the hand-off as they
 Release 1.0 is commit 80f094a. From a clean checkout of it, `make signoff` (run signoff-7) and then
 `signoff run signoff/thc.toml --release --out build/signoff/release` both ended with `SIGNOFF PASS`, 30 checks
 passed (`runs/release-1.rst`). Release 1.1 is commit 7bc5acc; its runs are recorded in `runs/release-1.1.rst`.
-Release 1.2 is commit b78b214; its runs are recorded in `runs/release-1.2.rst`. Release 1.2.1 is commit a0c9b89, the
-layout of 1.2 with the hold ECO of run eco-2 and views read back in a parent; its runs are recorded in
-`runs/release-1.2.1.rst`. The commits after each release add
+Release 1.2 is commit b78b214; its runs are recorded in `runs/release-1.2.rst`. Release 1.2.1 is a candidate at commit a0c9b89, the
+layout of 1.2 with the hold ECO of run eco-2 and views read back in a parent; its whole sign-off is signoff-16, and its
+release run has not been made. The commits after each release add
 only run records and documents. Release 1.0 replays the logged solves when `ADAPT` is
 set again without a clear, and its tap then overshoots by about 6% at m = 3; release 1.1 mends this. Release 1.2
 has the function of 1.1 at 97.8 mW instead of 137.1 mW, the same abstract, and a tree with half the skew. What
@@ -282,7 +285,7 @@ build folder `build/thc-1.1`, `build/thc-1.2` or `build/thc-1.2.1`, the design f
 | `make RELEASE=1.2.1 readback-timing readback-timing-bad` | the parent timed with the Liberty views and flat, compared, with the two bad views |
 | `make RELEASE=1.2.1 abstract-readback abstract-readback-bad` | the abstract in a parent floorplan, every pin routed, with four bad abstracts |
 | `make RELEASE=1.2.1 sdc-replay sdc-replay-bad` | the constraints of each mode and corner timed against the sign-off's endpoints |
-| `make signoff` | the newest release, 1.2.1: the 1.2 layout, the ECO, the views, `signoff run signoff/thc-1.2.1.toml` and every own check, the read-backs included |
+| `make signoff` | the newest release, 1.2.1 (candidate): the 1.2 layout, the ECO, the views, `signoff run signoff/thc-1.2.1.toml` and every own check, the read-backs included |
 | `make RELEASE=1.2 views-commit` | copies fresh 1.2 views into `views-1.2/` |
 
 A whole sign-off took 60 to 75 minutes and up to 14 GB under load in earlier runs, most of it the rtl check, and 42 to 54
