@@ -137,18 +137,18 @@ test or run named in its row passes. The README lists which ones pass at the cur
    V1     The views and ``thc.spef`` came from the    high      The views of 1.2.1 are written from the parasitics    ``make readback-timing`` (flat runs on the
           flow's extraction, whose clock arrivals               that the sign-off extracts, one session a mode and    sign-off's parasitics), ``make
           are 8 to 16 ps early, so a flat run on                corner, and ``thc.spef`` is the sign-off's; the       sdc-replay`` per endpoint, mode and
-          ``thc.spef`` agreed with the Liberty by               constraints are written one file a mode and corner.  corner; signoff-16
-          construction; ``thc.sdc`` took the slow
+          ``thc.spef`` agreed with the Liberty by               constraints are written one file a mode and           corner; signoff-16, -17
+          construction; ``thc.sdc`` took the slow               corner.
           corner's reset bound at FF.
    V2     The flat parent run had no derate while     high      The flat run derates the block's cells as the         ``make readback-timing``; run readback-1
           the Liberty arcs carried the block's, so              block's constraints do. The writer leaves the
           an optimistic arc could hide in the                   derates out of clock-to-output arcs and clock tree
           expected pessimism.                                   paths, which scripts/liberty_fix.py derates.
    V3     The parent's own exceptions masked the      high      Compared per pin, clock, check and edge with no       ``make readback-timing-bad`` (the released
-          arc that the release mends, one worst                 parent exception; a check in one run only fails;     1.2 view and an arc made 3 ps optimistic)
+          arc that the release mends, one worst                 parent exception; a check in one run only fails;      1.2 view and an arc made 3 ps optimistic)
           slack per pin hid a second clock, and a               unchecked pins must be the notes' untimed list.
           check in one run only had no rule.
-   V4     ``scan_en`` was held constant in both       high      The 1.2.1 shift constraints time it as a tester       shift mode of signoff-16; ECO eco-2 mends
+   V4     ``scan_en`` was held constant in both       high      The 1.2.1 shift constraints time it as a tester       shift mode of signoff-16, -17; eco-2 mends
           modes, so its paths to 14,648 scan                    input, with a bound into the ``hclk`` registers;      the two hold misses at FF; ``scan_en``
           flip-flops and 65 gate test enables were              earlier releases keep theirs.                         arcs in the shift views
           timed nowhere.

@@ -32,9 +32,9 @@ unchanged, and the figures below are from a fresh session that reads them as com
    figure                    cts-1      cts-2
    ========================  =========  =========
    WNS, clk (ps)             -155.4     +10.8
-   WNS, accumulator (ps)               +50.4
+   WNS, accumulator (ps)                +50.4
    WNS, path delay (ps)      -153.9     -255.2
-   WNS, asynchronous (ps)              -77.7
+   WNS, asynchronous (ps)               -77.7
    TNS, session (ps)         -141,410   0.0
    hold, FF (ps)             +5.4       +5.4
    ========================  =========  =========

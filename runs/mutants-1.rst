@@ -13,7 +13,7 @@ the ports under the interface rules.
    =========  =====================================================  ===============================================
    10, 100    the last decimator line entry shifts during reset      the entry before it clears at the first reset
                                                                      edge, and the reset lasts at least two
-   90         ``u_interp2.out_valid`` loads during reset              it can rise only between the first two reset
+   90         ``u_interp2.out_valid`` loads during reset             it can rise only between the first two reset
                                                                      edges, while every consumer is still in reset
    102        the correlation macro is read once more in reset       a read writes no word, and nothing uses the read
                                                                      data without a read of its own

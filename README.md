@@ -20,24 +20,24 @@ signoff-9). The placement of releases 1.0 and 1.1 is in `doc/images/thc_units.pn
 
 ## Status
 
-Release 1.2.1 is not yet closed. It is the layout of release 1.2 with one hold buffer added on the scan enable by ECO,
-and hand-off views that are written from the sign-off's own parasitics, corrected where the model writer leaves out the
-constraints, and read back in a parent. Its shift constraints time `scan_en` as a tester input instead of holding it
-high, which found two hold misses at FF that the ECO mends (run eco-2). From a clean checkout of commit a0c9b89,
-`make signoff` built the 1.2 layout and the ECO, wrote the views and ran `signoff run signoff/thc-1.2.1.toml`, which
-ended with `SIGNOFF PASS`, 32 checks with the frozen table, the power goal, the faults and the record (run signoff-16).
-Every own check after it passed, the read-backs included, but the bad input of the views check, whose recipe still
-copied a `thc.sdc` that 1.2.1 no longer writes; the recipe was mended afterwards and passed alone on the same build, so
-`make signoff` has not yet passed whole on one commit. The release run (`signoff run signoff/thc-1.2.1.toml
---release`) has not been made. Release 1.2 stays the signed-off release: `make signoff-1.2` passed again on a clean
-clone with its record compared (run signoff-15). `signoff/pending` is empty.
+Release 1.2.1 (commit 59a9afe) is signed off. It is the layout of release 1.2 with one hold buffer added on the scan
+enable by ECO, and hand-off views that are written from the sign-off's own parasitics, corrected where the model writer
+leaves out the constraints, and read back in a parent. Its shift constraints time `scan_en` as a tester input instead
+of holding it high, which found two hold misses at FF that the ECO mends (run eco-2). From a clean checkout of commit
+59a9afe with an empty HOME, `make signoff` built the 1.2 layout and the ECO, wrote the views, ran
+`signoff run signoff/thc-1.2.1.toml`, which ended with `SIGNOFF PASS`, 32 checks with the frozen table against 1.2,
+the power goal, the faults and the record, and then every own check, the read-backs included, each with its bad
+inputs (run signoff-17, make exited 0). `signoff run signoff/thc-1.2.1.toml --release` then ended with `SIGNOFF PASS`
+in the same clone (`runs/release-1.2.1.rst`). Release 1.2 as released passed again on a clean clone with its record
+compared (`make signoff-1.2`, run signoff-15). The figures below are from those runs unless a row names another.
+`signoff/pending` is empty.
 
 | release | commit | tag | built by | signed off in |
 |---|---|---|---|---|
 | 1.0 | 80f094a | none | `make gds views` (the flow) | signoff-7 and release-1; again signoff-10 and signoff-12 |
 | 1.1 | 7bc5acc | none | `make eco-1.1`, `make RELEASE=1.1 gds views` (the ECO on 1.0) | signoff-9 and release-1.1; again signoff-11 and signoff-13 |
 | 1.2 | b78b214 | none | `make RELEASE=1.2 gds views` (the flow, from the 1.1 function) | signoff-14 and release-1.2; again signoff-15 |
-| 1.2.1 (candidate) | a0c9b89 | none | `make RELEASE=1.2.1 eco gds views` (the layout of 1.2 with the ECO of run eco-2) | signoff-16 (SIGNOFF PASS; one own bad input failed on its recipe); release run not made |
+| 1.2.1 | 59a9afe | none | `make RELEASE=1.2.1 eco gds views` (the layout of 1.2 with the ECO of run eco-2) | signoff-17 and release-1.2.1 |
 
 Release 1.1 changed the clear rule of the adaptation as an ECO on the routed 1.0 layout: when `ADAPT` applies as 1
 again after 0, the adaptation is cleared after the solve due at that boundary (specification, *Clears and restarts*).
@@ -74,7 +74,7 @@ outline is fixed at 1.2 to 1 from 62.5% starting utilization after the scan swap
 
 The figures of release 1.2 are those of run signoff-14 (`make signoff` on a clean checkout of commit b78b214) unless
 the cell names another run, and those of release 1.1 are from signoff-9. Release 1.2.1 has the figures of 1.2 but where
-a row names it (run signoff-16, on the ECO layout). The SRAM views are typical only, so every
+a row names it (run signoff-17 on the ECO layout, commit 59a9afe; signoff-16 on a0c9b89 gave the same figures). The SRAM views are typical only, so every
 timing and power figure that rests on them is an estimate.
 
 | target | specification | 1.2 | 1.1 |
@@ -87,8 +87,8 @@ timing and power figure that rests on them is an estimate.
 | SRAM gate enables at SS | met | setup +79.1 ps, hold +180.9 ps; the chip enables +142.5 ps and +95.4 ps (`make macro-timing`) | chip enables +117.6 ps setup, on the SS parasitics of signoff-13 by hand with the same setup |
 | scan shift at 100 MHz | met | setup +439.5 ps at SS, hold +7.4 ps at FF; the same in 1.2.1 with `scan_en` timed | +394.0 ps, +7.3 ps |
 | `scan_en` in shift (1.2.1) | timed as a tester input, 3,000 / 0 ps | 1.2.1: hold +28.6 ps at FF at the mended SE pins (1.2 layout: -11.8 ps), setup +5,512.9 ps at SS into the `clk` registers, +6,608.1 ps inside its bound of one shift period into the `hclk` registers | held at 1, not timed |
-| hand-off views read back (1.2.1) | Liberty within 2 ps optimistic of flat timing | most optimistic +0.68 ps (SS) and +0.45 ps (FF), most pessimistic -14.66 ps, in both modes; insertion within 0.9 ps; constraints within 1 ps of the sign-off at every endpoint; every pin routed from the parent edge (run readback-1) | not read back |
-| `hclk` insertion (1.2.1) | reported | 50.0 to 61.6 ps at SS, 37.2 to 45.7 ps at TT, 29.9 to 36.7 ps at FF over its 86 flip-flops, from a BUFx4 at the pin (run readback-1) | not measured |
+| hand-off views read back (1.2.1) | Liberty within 2 ps optimistic of flat timing | most optimistic +0.68 ps (SS) and +0.45 ps (FF), most pessimistic -14.66 ps, in both modes; insertion within 0.9 ps; constraints within 1 ps of the sign-off at every endpoint; every pin routed from the parent edge (run readback-1, repeated to the digit in signoff-17) | not read back |
+| `hclk` insertion (1.2.1) | reported | 50.0 to 61.6 ps at SS, 37.2 to 45.7 ps at TT, 29.9 to 36.7 ps at FF over its 86 flip-flops, from a BUFx4 at the pin (run readback-1, repeated in signoff-17) | not measured |
 | placed cells | about 85,000 | 93,716 with taps, tree and repair (82,775 synthesized) | 95,625 (83,450) |
 | lane count | 2 to 8, nearest 85,000 cells | 6 | 6 |
 | core utilization | 63% at the start | 62.7% at the start, 67.0% routed | 62.5%, 67.5% |
@@ -151,9 +151,9 @@ is in `model/` and the run records in `runs/`; both go with the hand-off as they
 Release 1.0 is commit 80f094a. From a clean checkout of it, `make signoff` (run signoff-7) and then
 `signoff run signoff/thc.toml --release --out build/signoff/release` both ended with `SIGNOFF PASS`, 30 checks
 passed (`runs/release-1.rst`). Release 1.1 is commit 7bc5acc; its runs are recorded in `runs/release-1.1.rst`.
-Release 1.2 is commit b78b214; its runs are recorded in `runs/release-1.2.rst`. Release 1.2.1 is a candidate at commit a0c9b89, the
-layout of 1.2 with the hold ECO of run eco-2 and views read back in a parent; its whole sign-off is signoff-16, and its
-release run has not been made. The commits after each release add
+Release 1.2 is commit b78b214; its runs are recorded in `runs/release-1.2.rst`. Release 1.2.1 is commit 59a9afe, the
+layout of 1.2 with the hold ECO of run eco-2 and views read back in a parent; its runs are recorded in
+`runs/release-1.2.1.rst`. The commits after each release add
 only run records and documents. Release 1.0 replays the logged solves when `ADAPT` is
 set again without a clear, and its tap then overshoots by about 6% at m = 3; release 1.1 mends this. Release 1.2
 has the function of 1.1 at 97.8 mW instead of 137.1 mW, the same abstract, and a tree with half the skew. What
@@ -285,11 +285,12 @@ build folder `build/thc-1.1`, `build/thc-1.2` or `build/thc-1.2.1`, the design f
 | `make RELEASE=1.2.1 readback-timing readback-timing-bad` | the parent timed with the Liberty views and flat, compared, with the two bad views |
 | `make RELEASE=1.2.1 abstract-readback abstract-readback-bad` | the abstract in a parent floorplan, every pin routed, with four bad abstracts |
 | `make RELEASE=1.2.1 sdc-replay sdc-replay-bad` | the constraints of each mode and corner timed against the sign-off's endpoints |
-| `make signoff` | the newest release, 1.2.1 (candidate): the 1.2 layout, the ECO, the views, `signoff run signoff/thc-1.2.1.toml` and every own check, the read-backs included |
+| `make signoff` | the newest release, 1.2.1: the 1.2 layout, the ECO, the views, `signoff run signoff/thc-1.2.1.toml` and every own check, the read-backs included |
 | `make RELEASE=1.2 views-commit` | copies fresh 1.2 views into `views-1.2/` |
 
 A whole sign-off took 60 to 75 minutes and up to 14 GB under load in earlier runs, most of it the rtl check, and 42 to 54
-minutes on clean clones in signoff-12 to signoff-14. After it the target
+minutes on clean clones in signoff-12 to signoff-14. `make signoff` of 1.2.1, which also extracts the parasitics for
+the views and runs the read-backs, took 85.5 and 91.4 minutes alone on clean clones (signoff-16 and signoff-17). After it the target
 runs the route gate, the utilization, SLVT share and clock tree checks at SS, TT and FF (judged on the sign-off's own
 parasitics, with the flow's figures beside them) and the solver's timing at the 128x64 macro, each with their bad
 inputs, the hold into the macro inputs at FF, the netlist simulations, the equivalence check, the views check and the
