@@ -262,8 +262,8 @@ parasitics and runs in `make signoff`. On a clean clone of commit 7b38c8c with a
 passed in 18.7 minutes on a 15-core machine (layout stages on 8 threads, the equivalence on 4, run ci-2), so no own
 check had to move to `make signoff`; the views of all three releases that it wrote equal the committed ones byte for
 byte. Without release 1.2 it had taken 12.9 minutes (run ci-1, commit 30fd600). With the 1.2.1 steps it passed on a
-clean clone of commit 6ddfd4e in 38.2 minutes while a whole sign-off and a record run shared the machine (run ci-3);
-it was not timed alone.
+clean clone of commit 6ddfd4e in 38.2 minutes while a whole sign-off and a record run shared the machine (run ci-3),
+and in 20.8 minutes alone on a clean clone of commit 26c59ab (run ci-4).
 
 The make targets build release 1.0 unless `RELEASE=1.1`, `RELEASE=1.2` or `RELEASE=1.2.1` is given, which takes the
 build folder `build/thc-1.1`, `build/thc-1.2` or `build/thc-1.2.1`, the design file of that release's patched copy
