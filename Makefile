@@ -258,6 +258,7 @@ mutants:
 # the flow runs at full size through detailed routing and its repair, and the gate fails on router violations or negative
 # slack that signoff/pending does not hold open
 test:
+	$(MAKE) docs docs-bad
 	signoff run signoff/thc.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 	$(MAKE) eco
 	$(MAKE) route-gate route-gate-bad
@@ -380,6 +381,20 @@ eco-except-bad: $(ECO_BUILD)/final.odb
 	    test $$? -eq 1
 	grep "_087825_ removed by the ECO but not excepted" $(ECO_BUILD)/bad_except.log
 
+# every document of doc/, runs/ and tools/ parses, a warning failing it
+DOCS = $(wildcard doc/*.rst runs/*.rst tools/*.rst)
+DOCS_PYTHON ?= $(PYTHON)
+
+docs:
+	$(DOCS_PYTHON) scripts/docs_check.py $(DOCS)
+
+# a copy of the first table of the drc seed record with one cell a column off, which must fail
+docs-bad:
+	mkdir -p build/docs
+	$(DOCS_PYTHON) scripts/docs_table_bad.py runs/drc-seeds.rst --out build/docs/bad_table.rst
+	$(DOCS_PYTHON) scripts/docs_check.py build/docs/bad_table.rst > build/docs/bad_table.log; test $$? -eq 1
+	grep "Malformed table" build/docs/bad_table.log
+
 ci: test
 
 clean:
@@ -387,4 +402,4 @@ clean:
 
 
 .PHONY: whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 abstract-pins power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
-.PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants test ci signoff clean
+.PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants docs docs-bad test ci signoff clean
