@@ -101,4 +101,4 @@ Not checked
 
 The comparison is made at SS and FF only; TT is run flat for its figures. Other parent drivers than the notes' are not
 covered by the raised input holds. The released views of 1.0, 1.1 and 1.2 are given under known weaknesses in the
-README.
+release notes.

@@ -29,6 +29,6 @@ The times include a drc seed run and the test command, which ran beside them. It
 setup +11.9 ps and hold +7.3 ps, 137.1 mW, 1.79% IR drop, 95,619 placed cells. The report's summary lines are in
 ``runs/release-1.txt``.
 
-Open at release, as the README lists: skew over every sink at SS is 0.2 ps under its limit, twelve mutants survive
+Open at release, as the README of that commit lists: skew over every sink at SS is 0.2 ps under its limit, twelve mutants survive
 with reasons but no proof, 2,384 compare points of the rtl check rest on random cycles (the own equivalence check
 proves them), the SRAM views are typical only, and IR drop is static.
