@@ -32,6 +32,34 @@ eco-hold-select-bad: $(BUILD)/base.odb
 	grep "eco: FAIL no scan_en endpoint under 25.0 ps of hold at fast" $(BUILD)/bad_select.log
 	test ! -e $(BUILD)/bad_select.tcl
 
+# the shift constraints with a second input delay on the output of the scan enable's port buffer, from which the worst
+# hold of the two ring endpoints then starts, so the selection must refuse them as paths from elsewhere
+eco-hold-select-start-bad: $(BUILD)/base.odb
+	sed '$$a set_input_delay {*}$$outside -min 0 [get_pins port_buffer8051/Y]' $(HOLD_SDC) \
+	    > $(BUILD)/bad_select_start.sdc
+	! cmp -s $(HOLD_SDC) $(BUILD)/bad_select_start.sdc
+	rm -f $(BUILD)/bad_select_start.tcl
+	ECO_BASE_SPEF=$(ECO_BASE)/final.spef SDC_FILE=$(BUILD)/bad_select_start.sdc ECO_EDIT=$(BUILD)/bad_select_start.tcl \
+	    $(LAYPNR_RUN) -log $(BUILD)/bad_select_start.log flow/eco_hold_select.tcl > /dev/null; test $$? -eq 1
+	grep "eco: FAIL u_adaptation.u_steering.ring\[24\]\[31\]\$$_DFFE_PP_/SE at -8.5 ps is not a scan_en path (worst hold from port_buffer8051/Y)" \
+	    $(BUILD)/bad_select_start.log
+	test ! -e $(BUILD)/bad_select_start.tcl
+
+# a copy of the base with one ring endpoint behind an AND gate on the port buffer's net, still timed from scan_en but off
+# the buffer tree, so the selection must refuse it
+eco-hold-select-tree-bad: $(BUILD)/base.odb scripts/eco_tree_bad.tcl
+	rm -rf $(BUILD)/bad_tree $(BUILD)/bad_select_tree.tcl
+	mkdir -p $(BUILD)/bad_tree
+	BAD_PIN='u_adaptation.u_steering.ring[24][31]$$_DFFE_PP_/SE' BAD_DB=$(BUILD)/bad_tree/base.odb \
+	    $(LAYPNR_RUN) -log $(BUILD)/bad_tree/edit.log scripts/eco_tree_bad.tcl > /dev/null \
+	    || { tail -5 $(BUILD)/bad_tree/edit.log; exit 1; }
+	grep -h "^eco:" $(BUILD)/bad_tree/edit.log
+	RESULTS_DIR=$(BUILD)/bad_tree ECO_BASE_SPEF=$(ECO_BASE)/final.spef SDC_FILE=$(HOLD_SDC) ECO_EDIT=$(BUILD)/bad_select_tree.tcl \
+	    $(LAYPNR_RUN) -log $(BUILD)/bad_select_tree.log flow/eco_hold_select.tcl > /dev/null; test $$? -eq 1
+	grep "eco: FAIL u_adaptation.u_steering.ring\[24\]\[31\]\$$_DFFE_PP_/SE at 1.4 ps is not a scan_en path (worst hold from scan_en)" \
+	    $(BUILD)/bad_select_tree.log
+	test ! -e $(BUILD)/bad_select_tree.tcl
+
 # edit and placement of the delay cells, with every other cell locked and no repair
 $(BUILD)/patched.odb: $(BUILD)/base.odb $(BUILD)/eco_hold.tcl flow/setup.tcl flow/eco_patch.tcl
 	ECO_EDIT=$(BUILD)/eco_hold.tcl ECO_REPAIR=0 SDC_FILE=$(HOLD_SDC) \
@@ -74,4 +102,4 @@ eco-hold-check-bad: $(BUILD)/eco_hold.tcl
 	grep "eco: FAIL u_adaptation.u_steering.ring\[24\]\[31\]\$$_DFFE_PP_/SE shift hold -8.5 ps at fast" $(BUILD)/bad_check.log
 	grep "eco: FAIL functional slow setup -1.0 ps, worse than" $(BUILD)/bad_check.log
 
-.PHONY: eco-hold-select-bad eco-hold-check-bad
+.PHONY: eco-hold-select-bad eco-hold-select-start-bad eco-hold-select-tree-bad eco-hold-check-bad
