@@ -280,7 +280,7 @@ test:
 	$(MAKE) RELEASE=1.2 equivalence
 	$(MAKE) RELEASE=1.2 views power-lef views-check
 	$(MAKE) RELEASE=1.2 equivalence-1.1
-	$(MAKE) RELEASE=1.2.1 eco route-gate eco-hold-select-bad eco-hold-check-bad
+	$(MAKE) RELEASE=1.2.1 eco route-gate eco-hold-select-bad eco-hold-select-start-bad eco-hold-select-tree-bad eco-hold-check-bad
 	$(MAKE) RELEASE=1.2.1 equivalence
 	$(MAKE) RELEASE=1.2.1 build/thc-1.2.1/views/thc.lef abstract-pins abstract-readback abstract-readback-bad
 
@@ -293,7 +293,8 @@ RELEASE_CHECKS_1.1 = interp-assert-bad harmonic-assert-bad eco-lef eco-clock-bad
 # the harmonic generator of 1.2 is that of the 1.1 copy, which its patch leaves alone
 RELEASE_CHECKS_1.2 = interp-assert-bad harmonic-assert-bad power-lef bench-same-bad equivalence-1.1 equivalence-1.1-bad
 # release 1.2.1 keeps the 1.2 function, so its proof against 1.1 runs on the 1.2 build, and its views are read back
-RELEASE_CHECKS_1.2.1 = interp-assert-bad harmonic-assert-bad eco-hold-select-bad eco-hold-check-bad abstract-pins \
+RELEASE_CHECKS_1.2.1 = interp-assert-bad harmonic-assert-bad eco-hold-select-bad eco-hold-select-start-bad eco-hold-select-tree-bad \
+    eco-hold-check-bad abstract-pins \
     abstract-readback abstract-readback-bad readback-timing readback-timing-bad sdc-replay sdc-replay-bad
 RELEASE_CHECKS_ON_1.2_1.2.1 = bench-same-bad equivalence-1.1 equivalence-1.1-bad
 
