@@ -13,7 +13,7 @@ the release 1.2.1 plan for reading the hand-off views back, against the integrat
 the view-writing scripts and the committed 1.2 views.
 
 A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
-test or run named in its row passes. The README lists which ones pass at the current commit.
+test or run named in its row passes. The release notes list what stays open at each release.
 
 .. table:: Findings
 
