@@ -61,7 +61,7 @@ copied the ``thc.sdc`` that 1.2.1 no longer writes; 59a9afe mends it.
    timing views                              flow's extraction          sign-off's parasitics, corrected
    ========================================  =========================  ===============================
 
-``scan_en`` setup into the ``hclk`` registers is +6,608.1 ps inside its bound of one shift period. The ``hclk``
+``scan_en`` setup into the ``hclk`` registers is +6,608.1 ps inside its bound of one shift period (signoff-17). The ``hclk``
 insertion, measured flat from a BUFx4 at the pin over its 86 flip-flops, is 50.0 to 61.6 ps at SS, 37.2 to 45.7 ps at
 TT and 29.9 to 36.7 ps at FF (readback-1).
 
@@ -89,8 +89,8 @@ and FF, and the parent's bounded paths. Known weaknesses: F1 to F8, F10, T2, T4 
 Release 1.2
 -----------
 
-Commit b78b214. The function of 1.1 at 97.8 mW instead of 137.1 mW, by a clock gate on every SRAM macro, in a new
-layout with the same abstract and a clock tree with half the skew.
+Commit b78b214. The function of 1.1 at 97.8 mW instead of 137.1 mW (power-2, power-1), by a clock gate on every SRAM
+macro, in a new layout with the same abstract and a clock tree with half the skew (signoff-14).
 
 The change is one patch, ``eco/thc-1.2.patch``, applied to the 1.1 copy in ``build/thc-1.2/src/``. Each SRAM wrapper
 instantiates an ICGx8DC clock gate, enabled by the macro's chip enable and open during the core reset and in scan
@@ -138,7 +138,7 @@ the routed 1.2 netlist, with its 15 macro clocks put back on ``clk``, equal to t
    SLVT share of standard cells               20.6%                      19.8%
    placed cells                               95,625                     93,716
    synthesized cells                          83,450                     82,775
-   utilization at the start / routed          62.5% / 67.5%              62.7% / 67.0%
+   utilization at the start / routed          62.9% / 67.5%              62.7% / 67.0%
    mutants caught                             28 of 30, 15 of 20         28 of 30, 15 of 20
    abstract                                   equal to 1.0's             equal to 1.0's
    =========================================  =========================  =========================
@@ -155,7 +155,7 @@ Release 1.1
 
 Commit 7bc5acc. The clear rule of the adaptation mended, as an ECO on the routed 1.0 layout. When ``ADAPT`` applies
 as 1 again after 0, the adaptation is cleared after the solve due at that boundary (specification, *Clears and
-restarts*). Release 1.0 replays the logged solves instead, and its tap then overshoots by about 6% at m = 3.
+restarts*). Release 1.0 replays the logged solves instead, and its tap then overshoots by about 6% at m = 3 (rtl-2).
 
 The change is one patch, ``eco/thc-1.1.patch``, of the RTL, the C model, the cases and the testbench. Make applies it to
 a copy in ``build/thc-1.1/src/`` with its own design file, so that the 1.0 sources in ``rtl/``, ``tb/``, ``model/`` and
@@ -192,8 +192,9 @@ Release 1.0
 -----------
 
 Commit 80f094a. The first release, with six correlation lanes (run trial-lanes). The RTL was frozen at 3ac258d and
-changed once after the freeze, in c3a8a80 and 5a5e923 (run rtl-1). The outline is fixed at 1.2 to 1 from 62.5%
-starting utilization after the scan swap: core 186.624 x 155.52 um, die 190.944 x 159.84 um, die area 30,520 um2. The
+changed once after the freeze, in c3a8a80 and 5a5e923 (run rtl-1). The outline is fixed at 1.2 to 1, planned for
+62.5% starting utilization after the scan swap (specification, *Floorplan*): core 186.624 x 155.52 um, die
+190.944 x 159.84 um, die area 30,520 um2. The floorplan stage of the built 1.0 layout reports 62.9% (signoff-12). The
 clock runs from the southwest pin through a trunk of two buffers on M6 and M7 to the centroid of the lanes, and then
 through the tree (run trunk-1).
 
@@ -253,7 +254,7 @@ F8
    as free and ``scan_en`` held at 0; glitches and crossings are not checked. Every release (signoff-17).
 F9
    Release 1.0 replays the logged solves when ``ADAPT`` is set again without a clear, and its tap then overshoots by
-   about 6% at m = 3. Mended in release 1.1 (eco-1).
+   about 6% at m = 3 (rtl-2). Mended in release 1.1 (eco-1).
 F10
    The hold ECO's selection refuses an endpoint that is not on the scan enable's tree, or whose worst hold starts
    elsewhere, and no bad input showed either refusal at 59a9afe. Mended after 1.2.1 by two bad inputs in the test
@@ -444,6 +445,7 @@ and the proof against 1.1. Every step runs, and any failure fails the target. Th
    ``make test``          7b38c8c     18.7        ci-2, alone, with release 1.2
    ``make test``          6ddfd4e     38.2        ci-3, with the 1.2.1 steps, beside a whole sign-off
    ``make test``          26c59ab     20.8        ci-4, alone, with the 1.2.1 steps
+   ``make test``          487104b     25.7        ci-5, alone, with the document check and new bad inputs
    ``make signoff-1.0``   f08c2ec     42          signoff-12, beside the release 1.2 checks
    ``make signoff-1.1``   db07cfd     54          signoff-13, beside the 1.2 sign-off for 20 minutes
    ``make signoff-1.2``   b78b214     52          signoff-14, beside signoff-13 for 20 minutes

@@ -53,3 +53,4 @@ signoff-17,2026-12-25,59a9afe,sign-off,93717,14044.8,186.62 x 155.52,67.0,17.9,0
 release-1.2.1,2026-12-25,59a9afe,sign-off release,93717,14044.8,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"signoff run --release of signoff/thc-1.2.1.toml on the clean clone after make signoff (signoff-17): SIGNOFF PASS, 32 checks passed; 30.6 min alone"
 ci-4,2026-12-25,26c59ab,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME, alone on 15 cores: passed in 20.8 min with the 1.2.1 steps (ECO, proofs, abstract read-back); route gate of 1.2.1 on the flow's extraction"
 drc-seeds-1.2.1,2026-12-25,59a9afe,sign-off drc,93717,14044.8,186.62 x 155.52,67.0,,,,,,0,"drc check with seeds 2 to 5 on the 1.2.1 GDS of signoff-17, 64 of 320 windows each, all passing; with the default draw 197 distinct windows checked, 123 never"
+ci-5,2026-12-25,487104b,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME, alone on 15 cores: passed in 25.7 min with the document check and its bad input first and the two new bad inputs of the hold ECO selection; route gate of 1.2.1 on the flow's extraction"

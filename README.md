@@ -30,7 +30,7 @@ unless the row names another run. Figures that rest on the SRAMs' typical-only v
 | scan shift | 100 MHz, full scan | setup +439.5 ps at SS, hold +7.4 ps at FF, `scan_en` hold +28.6 ps at FF; 17 chains flushed | signoff-17 |
 | clock gating | with full scan | 65 clock gates, 15 of them on the SRAM clocks | signoff-17 |
 | outline | rectangle 1.2 to 1, 63% starting utilization | die 190.944 x 159.84 um (30,520 um2), 62.7% at the start, 67.0% routed | gate-1, signoff-17 |
-| pin sides | receive in west, out east, transmit north, AHB-Lite south, clock at the southwest corner | held by the floorplan check; every pin routed from a parent's edge | ci-4, signoff-17 |
+| pin sides | receive in west, out east, transmit north, AHB-Lite south, clock at the southwest corner | held by the floorplan check; every pin routed from a parent's edge | ci-5, signoff-17 |
 | routing layers | signals on M1 to M7, power on M8 and M9 | 0 signal nets above M7, 0 supply nets above M9 | signoff-17 |
 | SLVT share | at most 28% of cells | 19.8% | signoff-17 |
 | static IR drop | at most 2% per rail | 1.71% (10.77 mV) on VSS, 1.31% (8.28 mV) on VDD, estimate | signoff-17 |
@@ -53,14 +53,15 @@ layout and the hold ECO, wrote and read back the views, ended the sign-off with 
 check with its bad inputs (run signoff-17). `signoff run signoff/thc-1.2.1.toml --release` then ended with
 `SIGNOFF PASS` (run release-1.2.1). `signoff/pending` is empty. What stays open is listed as known weaknesses in
 `doc/releases.rst`, chiefly: the SRAM clock gating outside the equivalence proof, seven mutants that survive without a
-proof, 2,383 compare points of the sign-off's rtl check resting on random cycles, a static VSS drop of 1.71% with its
-grid mend not tried, and drc judged on sampled windows, 123 of 320 never checked. The figures above come from commit
+proof, 2,383 compare points of the sign-off's rtl check resting on random cycles (all three in signoff-17), a static
+VSS drop of 1.71% with its grid mend not tried (ir-1), and drc judged on sampled windows, 123 of 320 never checked
+(drc-seeds). The figures above come from commit
 59a9afe; the commits after it add documents, run records and checks only.
 
 | release | commit | change | built by | signed off in |
 |---|---|---|---|---|
 | 1.2.1 | 59a9afe | one hold buffer on the scan enable by ECO; views from the sign-off's parasitics, read back | `make signoff` | signoff-17, release-1.2.1 |
-| 1.2 | b78b214 | a clock gate on every SRAM macro: 97.8 mW instead of 137.1 mW, skew halved | `make signoff-1.2` | signoff-14, release-1.2; signoff-15 |
+| 1.2 | b78b214 | a clock gate on every SRAM macro: 97.8 mW instead of 137.1 mW, skew halved (signoff-14) | `make signoff-1.2` | signoff-14, release-1.2; signoff-15 |
 | 1.1 | 7bc5acc | the clear rule of the adaptation mended, as an ECO on the routed 1.0 layout | `make signoff-1.1` | signoff-9, release-1.1; signoff-11, signoff-13 |
 | 1.0 | 80f094a | first release | `make signoff-1.0` | signoff-7, release-1; signoff-10, signoff-12 |
 
@@ -97,8 +98,8 @@ The test command, which CI runs from `.ci/run`, is
 
 It checks that every document parses (`make docs`), runs the sign-off's lock, design, bench, coverage and mutant
 checks, builds every release's layout through the ECO stage with its route gate and equivalence proof, and runs the
-own checks that need no sign-off parasitics, each with its bad input. It passed in 20.8 minutes alone on a clean clone
-(run ci-4). `make signoff` rebuilds release 1.2.1 from a clean checkout to GDS and views, runs
+own checks that need no sign-off parasitics, each with its bad input. It passed in 25.7 minutes alone on a clean clone
+of commit 487104b (run ci-5). `make signoff` rebuilds release 1.2.1 from a clean checkout to GDS and views, runs
 `signoff run signoff/thc-1.2.1.toml` and every own check; it took 91.4 minutes (run signoff-17). The make targets of
 each release, what the two commands run, and their times are in `doc/releases.rst`.
 
