@@ -26,17 +26,7 @@ $(BUILD)/patched.odb: $(BUILD)/base.odb $(BUILD)/eco_cone.tcl flow/setup.tcl flo
 	$(LAYPNR_RUN) -log $(BUILD)/eco_patch.log flow/eco_patch.tcl > /dev/null || { grep -h "^eco:" $(BUILD)/eco_patch.log; exit 1; }
 	grep -h "^eco:" $(BUILD)/eco_patch.log
 
-# the changed nets routed in a scratch session that holds the clock nets
-$(BUILD)/rerouted.def: $(BUILD)/patched.odb flow/eco_lefs.tcl flow/eco_route.tcl
-	$(LAYPNR_RUN) -log $(BUILD)/eco_route.log flow/eco_route.tcl > /dev/null || { grep -h "^eco:\|^route:" $(BUILD)/eco_route.log; exit 1; }
-	grep -h "^eco:\|^route:" $(BUILD)/eco_route.log
-
-$(BUILD)/spliced.def: $(BUILD)/rerouted.def scripts/eco_splice.py
-	$(PYTHON) scripts/eco_splice.py --patched $(BUILD)/patched.def --routed $< --out $@ > $(BUILD)/eco_splice.log
-	cat $(BUILD)/eco_splice.log
-
-$(BUILD)/spliced.odb: $(BUILD)/spliced.def flow/eco_lefs.tcl flow/eco_spliced.tcl
-	$(LAYPNR_RUN) -log $(BUILD)/eco_spliced.log flow/eco_spliced.tcl > /dev/null || { tail -20 $(BUILD)/eco_spliced.log; exit 1; }
+include tools/eco_route.mk
 
 # the final database, checked whole, and every clock net's wiring compared with 1.0
 $(BUILD)/final.odb: $(BUILD)/spliced.odb $(BUILD)/synth.v flow/setup.tcl flow/eco_finish.tcl scripts/eco_splice.py

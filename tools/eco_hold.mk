@@ -2,19 +2,7 @@
 # release 1.1, with the netlist and the synthesis stages of 1.2 as they are
 HOLD_SDC = constraints/shift_scan_en.sdc
 
-$(BUILD)/synth.v: $(ECO_BASE)/synth.v
-	mkdir -p $(@D)
-	cp $< $@
-
-$(BUILD)/stages/hints.lec: $(ECO_BASE)/stages/hints.lec
-	rm -rf $(@D)
-	cp -r $(ECO_BASE)/stages $(@D)
-
-equivalence equivalence-bad equivalence-synth: $(BUILD)/stages/hints.lec
-
-$(BUILD)/base.odb: $(ECO_BASE)/final.odb
-	mkdir -p $(@D)
-	cp $< $@
+include tools/eco_base.mk
 
 # scan enable endpoints under the hold margin at the fast corner, on the base's own extraction, and a delay cell for
 # each of their driver nets
@@ -65,18 +53,6 @@ $(BUILD)/patched.odb: $(BUILD)/base.odb $(BUILD)/eco_hold.tcl flow/setup.tcl flo
 	ECO_EDIT=$(BUILD)/eco_hold.tcl ECO_REPAIR=0 SDC_FILE=$(HOLD_SDC) \
 	    $(LAYPNR_RUN) -log $(BUILD)/eco_patch.log flow/eco_patch.tcl > /dev/null || { grep -h "^eco:" $(BUILD)/eco_patch.log; exit 1; }
 	grep -h "^eco:" $(BUILD)/eco_patch.log
-
-# the changed nets routed in a scratch session that holds the clock nets
-$(BUILD)/rerouted.def: $(BUILD)/patched.odb flow/eco_lefs.tcl flow/eco_route.tcl
-	$(LAYPNR_RUN) -log $(BUILD)/eco_route.log flow/eco_route.tcl > /dev/null || { grep -h "^eco:\|^route:" $(BUILD)/eco_route.log; exit 1; }
-	grep -h "^eco:\|^route:" $(BUILD)/eco_route.log
-
-$(BUILD)/spliced.def: $(BUILD)/rerouted.def scripts/eco_splice.py
-	$(PYTHON) scripts/eco_splice.py --patched $(BUILD)/patched.def --routed $< --out $@ > $(BUILD)/eco_splice.log
-	cat $(BUILD)/eco_splice.log
-
-$(BUILD)/spliced.odb: $(BUILD)/spliced.def flow/eco_lefs.tcl flow/eco_spliced.tcl
-	$(LAYPNR_RUN) -log $(BUILD)/eco_spliced.log flow/eco_spliced.tcl > /dev/null || { tail -20 $(BUILD)/eco_spliced.log; exit 1; }
 
 # the final database, checked whole and timed in both modes, and every clock net's wiring compared with 1.2
 HOLD_CHECK = SDC_FILE=$(HOLD_SDC) ECO_BASE_LOG=$(ECO_BASE)/eco.log $(LAYPNR_RUN)

@@ -11,6 +11,8 @@ ifeq ($(RELEASE),1.1)
 include tools/eco.mk
 else ifeq ($(RELEASE),1.2.1)
 include tools/eco_hold.mk
+else ifeq ($(RELEASE),1.2.2)
+include tools/eco_grid.mk
 else
 # synthesis
 $(BUILD)/synth.v: $(RTL) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl
