@@ -10,7 +10,25 @@ ECO_PATCH := eco/thc-1.1.patch
 POWER_BUILD := build/thc-1.2
 POWER_SRC := $(POWER_BUILD)/src
 POWER_PATCH := eco/thc-1.2.patch
-ifeq ($(RELEASE),1.2.1)
+ifeq ($(RELEASE),1.2.2)
+# the routed 1.2.1 layout with the VSS rails east of the third capture macro column fed at their west end too, by a
+# metal-only ECO, and views written again from its sign-off's parasitics
+BUILD := build/thc-1.2.2
+ECO_BASE := build/thc-1.2.1
+DESIGN_JSON := $(POWER_BUILD)/design.json
+SIGNOFF_CONFIG := signoff/thc-1.2.2.toml
+SIGNOFF_OUT := build/signoff/run-1.2.2
+VIEWS_DIR := views-1.2.2
+export MACRO_CLOCK_GATES := 1
+RESET_MODELS = tb/models/ICGx1_ASAP7_75t_L.v tb/models/AND2x2_ASAP7_75t_L.v $(POWER_SRC)/tb/models/ICGx8DC_ASAP7_75t_L.v
+NETSIM_CHAINS := $(POWER_BUILD)/chains.txt
+VIEWS_FROM_SIGNOFF := 1
+export VIEWS_M9_CLEARANCE := 1
+VIEW_COPIES := thc.v
+SDC_PARASITICS = $(VIEW_PARASITICS)/parasitics
+# the abstract is that of 1.2.1, which the ECO keeps, so only the timing views are committed again
+VIEWS_COMMITTED = $(filter %.lib,$(VIEW_FILES))
+else ifeq ($(RELEASE),1.2.1)
 # the routed 1.2 layout, with the scan enable's hold mended by an ECO, and views written from the sign-off's parasitics
 BUILD := build/thc-1.2.1
 ECO_BASE := $(POWER_BUILD)
@@ -181,9 +199,11 @@ views-check-bad: $(VIEW_FILES)
 	grep "FAIL clk to rx0_out_valid" $(BUILD)/views-bad/check.log
 
 # the committed copies of the abstract and the timing views
+VIEWS_COMMITTED ?= $(filter %.lef %.lib,$(VIEW_FILES))
+
 views-commit: $(VIEW_FILES)
 	mkdir -p $(VIEWS_DIR)
-	cp $(filter %.lef %.lib,$(VIEW_FILES)) $(VIEWS_DIR)/
+	cp $(VIEWS_COMMITTED) $(VIEWS_DIR)/
 
 # the 1.2.1 abstract keeps the pins, outline and supplies of 1.0 and differs only in its M9 obstruction
 VIEW_WITHOUT_M9 = awk '/^  OBS/ { obs = 1 } obs && /^    LAYER/ { m9 = ($$2 == "M9") } !(obs && m9 && /RECT/)'
@@ -193,6 +213,61 @@ abstract-pins: $(BUILD)/views/thc.lef
 	tail -n +2 views/thc.lef | $(VIEW_WITHOUT_M9) > $(BUILD)/views-work/thc_1.0_without_m9.lef
 	diff $(BUILD)/views-work/thc_without_m9.lef $(BUILD)/views-work/thc_1.0_without_m9.lef
 	! cmp -s $< views/thc.lef
+
+# the grid ECO keeps the abstract and the netlist of 1.2.1
+abstract-same: $(BUILD)/views/thc.lef
+	cmp $< views-1.2.1/thc.lef
+
+netlist-same: $(BUILD)/final.odb
+	cmp $(BUILD)/final.v $(ECO_BASE)/final.v
+
+# a copy of the shape list after the ECO with one VDD strap shape gone, which the change list must refuse
+grid-changes-bad: $(BUILD)/grid_changes.txt
+	awk '!done && /^supply VDD M5 / { done = 1; next } 1' $(BUILD)/final.shapes > $(BUILD)/bad_final.shapes
+	! cmp -s $(BUILD)/final.shapes $(BUILD)/bad_final.shapes
+	$(PYTHON) scripts/layout_changes.py --before $(BUILD)/base.shapes --after $(BUILD)/bad_final.shapes --supply VSS \
+	    --out $(BUILD)/bad_changes.txt > $(BUILD)/bad_changes.log; test $$? -eq 1
+	grep "changes: supply VDD lost a shape on M5" $(BUILD)/bad_changes.log
+	rm $(BUILD)/bad_final.shapes
+
+# a copy of the 1.2.2 layout with one clock wire moved, which the comparison of clock nets with 1.2.1 must refuse
+grid-clock-bad: $(BUILD)/final.odb
+	awk '/^NETS/ { nets = 1 } nets && /USE CLOCK/ { clock = 1 } clock && !done && /\+ ROUTED/ { sub(/\( [0-9]+/, "( 1"); done = 1 } 1' \
+	    $(BUILD)/final.def > $(BUILD)/bad_clock.def
+	$(PYTHON) scripts/eco_splice.py --patched $(ECO_BASE)/final.def --compare $(BUILD)/bad_clock.def \
+	    > $(BUILD)/bad_clock.log; test $$? -eq 1
+	grep "FAIL 1 of .* clock nets differ, 0 added" $(BUILD)/bad_clock.log
+
+# rail ends fed from one side, before and after the grid ECO, with the power of the sign-off's instance table
+RAIL_ENDS_TABLE = $(SIGNOFF_OUT)/power/instances.tsv
+
+rail-ends: $(BUILD)/final.odb
+	test -s $(RAIL_ENDS_TABLE) || { echo "FAIL no instance table $(RAIL_ENDS_TABLE)"; exit 1; }
+	$(PYTHON) scripts/rail_ends.py --def $(ECO_BASE)/final.def --instances $(RAIL_ENDS_TABLE) --out $(BUILD)/rail_ends_before.rst
+	$(PYTHON) scripts/rail_ends.py --def $(BUILD)/final.def --instances $(RAIL_ENDS_TABLE) --out $(BUILD)/rail_ends.rst
+
+# the instance table without one clock buffer of the channel, which the measurement must refuse
+rail-ends-bad: $(BUILD)/final.odb
+	awk -F'\t' '$$1 != "clkbuf_5_11__f_clock_trunk2"' $(RAIL_ENDS_TABLE) > $(BUILD)/bad_instances.tsv
+	! cmp -s $(RAIL_ENDS_TABLE) $(BUILD)/bad_instances.tsv
+	$(PYTHON) scripts/rail_ends.py --def $(BUILD)/final.def --instances $(BUILD)/bad_instances.tsv \
+	    --out $(BUILD)/bad_rail_ends.rst > $(BUILD)/bad_rail_ends.log; test $$? -eq 1
+	grep "rails: FAIL 1 placed standard cells on a rail have no row in .*, first clkbuf_5_11__f_clock_trunk2" \
+	    $(BUILD)/bad_rail_ends.log
+
+# drc windows checked by the sign-off's draws against the windows that the grid ECO changed
+DRC_PYTHON ?= $(PYTHON_EXE)
+DRC_DRAWS = $(SIGNOFF_OUT)/drc $(sort $(wildcard build/signoff/drc-$(RELEASE)-seed*/drc))
+
+drc-coverage: $(BUILD)/grid_changes.txt
+	$(DRC_PYTHON) scripts/drc_windows.py $(DRC_DRAWS) --changes $< | tee $(BUILD)/drc_coverage.log
+
+# a change list with one line cut short, which the window count must refuse
+drc-coverage-bad: $(BUILD)/grid_changes.txt
+	sed '1s/ [^ ]*$$//' $< > $(BUILD)/bad_grid_changes.txt
+	$(DRC_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT)/drc --changes $(BUILD)/bad_grid_changes.txt \
+	    > $(BUILD)/bad_drc_coverage.log; test $$? -eq 1
+	grep "drc windows: FAIL .*:1 unparsed" $(BUILD)/bad_drc_coverage.log
 
 # the pin and port register tables of the integration reference, from the final layout
 doc/integration_pins.rst: $(BUILD)/final.odb scripts/pin_table.tcl scripts/read_layout.tcl $(SDC_FILE)
@@ -283,6 +358,7 @@ test:
 	$(MAKE) RELEASE=1.2.1 eco route-gate eco-hold-select-bad eco-hold-select-start-bad eco-hold-select-tree-bad eco-hold-check-bad
 	$(MAKE) RELEASE=1.2.1 equivalence
 	$(MAKE) RELEASE=1.2.1 build/thc-1.2.1/views/thc.lef abstract-pins abstract-readback abstract-readback-bad
+	$(MAKE) RELEASE=1.2.2 eco route-gate netlist-same
 
 # the whole sign-off of one release from the committed files: the layout to GDS, the sign-off command in every mode
 # and corner, and the project's own checks of what the command does not measure
@@ -297,6 +373,14 @@ RELEASE_CHECKS_1.2.1 = interp-assert-bad harmonic-assert-bad eco-hold-select-bad
     eco-hold-check-bad abstract-pins \
     abstract-readback abstract-readback-bad readback-timing readback-timing-bad sdc-replay sdc-replay-bad
 RELEASE_CHECKS_ON_1.2_1.2.1 = bench-same-bad equivalence-1.1 equivalence-1.1-bad
+# release 1.2.2 keeps the 1.2.1 netlist and abstract and reads its views back, and the checks of the hold ECO run on the
+# 1.2.1 build that it starts from
+RELEASE_CHECKS_1.2.2 = interp-assert-bad harmonic-assert-bad netlist-same abstract-same grid-clock-bad grid-changes \
+    grid-changes-bad rail-ends rail-ends-bad drc-coverage drc-coverage-bad \
+    abstract-readback abstract-readback-bad readback-timing readback-timing-bad sdc-replay sdc-replay-bad
+RELEASE_CHECKS_ON_1.2_1.2.2 = bench-same-bad equivalence-1.1 equivalence-1.1-bad
+RELEASE_CHECKS_ON_1.2.1_1.2.2 = route-gate eco-hold-select-bad eco-hold-select-start-bad eco-hold-select-tree-bad \
+    eco-hold-check-bad
 
 whole-signoff:
 	$(MAKE) RELEASE=$(RELEASE) gds views
@@ -310,6 +394,7 @@ whole-signoff:
 	$(MAKE) RELEASE=$(RELEASE) views-check views-check-bad || status=1; \
 	$(MAKE) RELEASE=$(RELEASE) $(RELEASE_CHECKS_$(RELEASE)) || status=1; \
 	$(if $(RELEASE_CHECKS_ON_1.2_$(RELEASE)),$(MAKE) RELEASE=1.2 $(RELEASE_CHECKS_ON_1.2_$(RELEASE)) || status=1;) \
+	$(if $(RELEASE_CHECKS_ON_1.2.1_$(RELEASE)),$(MAKE) RELEASE=1.2.1 $(RELEASE_CHECKS_ON_1.2.1_$(RELEASE)) || status=1;) \
 	$(MAKE) RELEASE=$(RELEASE) power-breakdown || status=1; \
 	exit $$status
 
@@ -322,8 +407,16 @@ signoff-1.1:
 	$(MAKE) RELEASE=1.0 gds views eco-source
 	$(MAKE) RELEASE=1.1 whole-signoff
 
-# release 1.2.1, the newest: the 1.2 layout with the scan enable's hold mended by ECO, and views read back in a parent
+# release 1.2.2, the newest: the 1.2 layout, the hold ECO of 1.2.1 and the grid ECO on it, and views read back in a
+# parent
 signoff:
+	$(MAKE) RELEASE=1.2 power-source
+	$(MAKE) RELEASE=1.2 eco
+	$(MAKE) RELEASE=1.2.1 eco
+	$(MAKE) RELEASE=1.2.2 whole-signoff
+
+# release 1.2.1 as it was signed off: the 1.2 layout with the scan enable's hold mended by ECO
+signoff-1.2.1:
 	$(MAKE) RELEASE=1.2 power-source
 	$(MAKE) RELEASE=1.2 eco
 	$(MAKE) RELEASE=1.2.1 whole-signoff
@@ -402,5 +495,6 @@ clean:
 	rm -rf $(BUILD)
 
 
-.PHONY: whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 abstract-pins power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
+.PHONY: abstract-same netlist-same grid-changes-bad grid-clock-bad rail-ends rail-ends-bad drc-coverage drc-coverage-bad
+.PHONY: whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.2.1 abstract-pins power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
 .PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants docs docs-bad test ci signoff clean

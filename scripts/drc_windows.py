@@ -11,6 +11,7 @@ COLUMNS = 20
 ROWS = 16
 BOUNDARY_LAYER = 235
 SMALL_UM = 0.5
+MARKS = "0123456789abcdefghijklmnopqrstuvwxyz"
 
 
 def window_files(folder):
@@ -50,23 +51,53 @@ def read_window(path):
     middle_y = (ys[len(ys) // 100] + ys[-1 - len(ys) // 100]) / 2
     column = int(middle_x // (die.width() / COLUMNS))
     row = int(middle_y // (die.height() / ROWS))
-    return signature.hexdigest(), (column, row)
+    return signature.hexdigest(), (column, row), die
+
+
+def read_changes(path, die):
+    """Windows that an ECO's new supply shapes or rerouted wires reach, and those that a macro covers mostly."""
+    width, height = die.width() / COLUMNS, die.height() / ROWS
+    touched, macros = {}, {}
+    with open(path) as changes:
+        for number, line in enumerate(changes, 1):
+            fields = line.split()
+            if len(fields) != 7 or fields[0] not in ("macro", "supply", "wire"):
+                sys.exit(f"drc windows: FAIL {path}:{number} unparsed: {line.strip()[:100]}")
+            kind, net = fields[0], fields[1]
+            x0, y0, x1, y1 = (float(value) for value in fields[3:])
+            for column in range(max(0, int(x0 // width)), min(COLUMNS - 1, int(x1 // width)) + 1):
+                for row in range(max(0, int(y0 // height)), min(ROWS - 1, int(y1 // height)) + 1):
+                    if kind == "macro":
+                        cover = (min(x1, (column + 1) * width) - max(x0, column * width)) * \
+                            (min(y1, (row + 1) * height) - max(y0, row * height))
+                        macros[(column, row)] = macros.get((column, row), 0) + cover / (width * height)
+                    else:
+                        touched.setdefault((column, row), set()).add((kind, net))
+    if not touched:
+        sys.exit(f"drc windows: FAIL {path} lists no changed shape")
+    return touched, {place for place, share in macros.items() if share >= 0.5}
+
+
+def count_mark(count):
+    return MARKS[count] if count < len(MARKS) else "#"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, each with window*.gds")
+    parser.add_argument("--changes", help="an ECO's list of added shapes, rerouted wires and macros")
     args = parser.parse_args()
 
     seen = {}
     places = {}
+    die = None
     for folder in args.folders:
         files = window_files(folder)
         if not files:
             sys.exit(f"drc windows: FAIL no window*.gds in {folder}")
         draw = set()
         for path in files:
-            signature, place = read_window(path)
+            signature, place, die = read_window(path)
             if signature in draw:
                 sys.exit(f"drc windows: FAIL {path} repeats a window of the same draw")
             draw.add(signature)
@@ -86,8 +117,30 @@ def main():
     # draws per window, by estimated column and row, north at the top
     draws = {place: len(seen[signature]) for signature, place in places.items()}
     for row in reversed(range(ROWS)):
-        line = "".join(str(draws.get((column, row), ".")) for column in range(COLUMNS))
+        line = "".join(count_mark(draws[(column, row)]) if (column, row) in draws else "." for column in range(COLUMNS))
         print(f"drc windows: row {row:2d} {line}")
+
+    if not args.changes:
+        return
+    touched, over_macros = read_changes(args.changes, die)
+    checked = sorted(place for place in touched if place in draws)
+    unchecked = sorted(place for place in touched if place not in draws)
+    drawn_macros = sorted(place for place in over_macros if place in draws)
+    print(f"drc windows: {len(over_macros)} windows lie mostly over a macro, {len(drawn_macros)} of them checked")
+    print(f"drc windows: {len(touched)} windows hold a change, {len(checked)} checked, {len(unchecked)} never")
+    for column, row in unchecked:
+        holds = touched[(column, row)]
+        supplies = sorted(net for kind, net in holds if kind == "supply")
+        nets = sum(1 for kind, _ in holds if kind == "wire")
+        where = "over a macro" if (column, row) in over_macros else "beside the macros"
+        print(f"drc windows: unchecked column {column} row {row}, {where}: "
+              f"{'new ' + ' '.join(supplies) + ' shapes, ' if supplies else ''}{nets} nets rerouted")
+    for row in reversed(range(ROWS)):
+        line = ""
+        for column in range(COLUMNS):
+            place = (column, row)
+            line += ("C" if place in draws else "U") if place in touched else ("m" if place in over_macros else ".")
+        print(f"drc windows: changes row {row:2d} {line}")
 
 
 if __name__ == "__main__":
