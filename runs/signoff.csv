@@ -63,3 +63,19 @@ thc-1.2.1,setup_slack_ns,0.017906
 thc-1.2.1,synth_cells,82775
 thc-1.2.1,timed_endpoints,75137
 thc-1.2.1,wire_length_um,554039
+thc-1.2.2,bench_rx_latency_cycles,4
+thc-1.2.2,bench_sample_cycles,12
+thc-1.2.2,bench_update_cycles,3072
+thc-1.2.2,cell_area_um2,14044.8
+thc-1.2.2,core_area_um2,29023.8
+thc-1.2.2,die_area_um2,30520.5
+thc-1.2.2,excepted_endpoints,606
+thc-1.2.2,exceptions,17
+thc-1.2.2,hold_slack_ns,0.007445
+thc-1.2.2,max_delays_ns,14.6643
+thc-1.2.2,period_ns,0.678168
+thc-1.2.2,power_mw,97.8235
+thc-1.2.2,setup_slack_ns,0.017909
+thc-1.2.2,synth_cells,82775
+thc-1.2.2,timed_endpoints,75137
+thc-1.2.2,wire_length_um,553868
