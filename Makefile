@@ -412,7 +412,7 @@ signoff-1.1:
 signoff:
 	$(MAKE) RELEASE=1.2 power-source
 	$(MAKE) RELEASE=1.2 eco
-	$(MAKE) RELEASE=1.2.1 eco
+	$(MAKE) RELEASE=1.2.1 eco build/thc-1.2.1/stages/hints.lec
 	$(MAKE) RELEASE=1.2.2 whole-signoff
 
 # release 1.2.1 as it was signed off: the 1.2 layout with the scan enable's hold mended by ECO
