@@ -226,7 +226,7 @@ grid-changes-bad: $(BUILD)/grid_changes.txt
 	awk '!done && /^supply VDD M5 / { done = 1; next } 1' $(BUILD)/final.shapes > $(BUILD)/bad_final.shapes
 	! cmp -s $(BUILD)/final.shapes $(BUILD)/bad_final.shapes
 	$(PYTHON) scripts/layout_changes.py --before $(BUILD)/base.shapes --after $(BUILD)/bad_final.shapes --supply VSS \
-	    --out $(BUILD)/bad_changes.txt > $(BUILD)/bad_changes.log; test $$? -eq 1
+	    --out $(BUILD)/bad_changes.txt > $(BUILD)/bad_changes.log 2>&1; test $$? -eq 1
 	grep "changes: supply VDD lost a shape on M5" $(BUILD)/bad_changes.log
 	rm $(BUILD)/bad_final.shapes
 
@@ -251,7 +251,7 @@ rail-ends-bad: $(BUILD)/final.odb
 	awk -F'\t' '$$1 != "clkbuf_5_11__f_clock_trunk2"' $(RAIL_ENDS_TABLE) > $(BUILD)/bad_instances.tsv
 	! cmp -s $(RAIL_ENDS_TABLE) $(BUILD)/bad_instances.tsv
 	$(PYTHON) scripts/rail_ends.py --def $(BUILD)/final.def --instances $(BUILD)/bad_instances.tsv \
-	    --out $(BUILD)/bad_rail_ends.rst > $(BUILD)/bad_rail_ends.log; test $$? -eq 1
+	    --out $(BUILD)/bad_rail_ends.rst > $(BUILD)/bad_rail_ends.log 2>&1; test $$? -eq 1
 	grep "rails: FAIL 1 placed standard cells on a rail have no row in .*, first clkbuf_5_11__f_clock_trunk2" \
 	    $(BUILD)/bad_rail_ends.log
 
@@ -266,7 +266,7 @@ drc-coverage: $(BUILD)/grid_changes.txt
 drc-coverage-bad: $(BUILD)/grid_changes.txt
 	sed '1s/ [^ ]*$$//' $< > $(BUILD)/bad_grid_changes.txt
 	$(DRC_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT)/drc --changes $(BUILD)/bad_grid_changes.txt \
-	    > $(BUILD)/bad_drc_coverage.log; test $$? -eq 1
+	    > $(BUILD)/bad_drc_coverage.log 2>&1; test $$? -eq 1
 	grep "drc windows: FAIL .*:1 unparsed" $(BUILD)/bad_drc_coverage.log
 
 # the pin and port register tables of the integration reference, from the final layout
