@@ -10,7 +10,9 @@ from E1 on came from a review of the release 1.1 change, against the requirement
 RTL. Findings P1 to P7 came from a review of the release 1.2 power plan, against the SRAM and clock gate wrappers, the
 clock stage and scan stitching of 1.0, the SRAM Liberty and the clock report of 1.1. Findings V1 to V5 came from a review of
 the release 1.2.1 plan for reading the hand-off views back, against the integration notes, the constraints of both modes,
-the view-writing scripts and the committed 1.2 views.
+the view-writing scripts and the committed 1.2 views. Findings G1 to G4 came from a review of the release 1.2.2 plan
+for mending the VSS grid by a metal-only ECO, against the grid and floorplan scripts, the earlier ECO stages, the 1.2.1
+configuration and the run records ir-1 and drc-seeds.
 
 A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
 test or run named in its row passes. The release notes list what stays open at each release.
@@ -156,4 +158,21 @@ test or run named in its row passes. The release notes list what stays open at e
           abstract's pins are reachable, and the                and the parent's M9 straps are checked by the         ``abstract-readback-bad``; the 1.2.1
           M9 check had no bad input.                            router; the 1.2.1 abstract leaves 1.0 um beside       abstract opens the M9 columns
                                                                 each strap's column.
+   G1     A new via stack can land on a held clock    high      Every candidate shape is grown by its layer's         run eco-3: sites at y = 73.44 and 157.14 um
+          wire: the clock pin of                                spacing, or its pitch against held wiring, and        left out; 930 clock nets equal 1.2.1's;
+          ``u_capture_ram[3]`` is on M4 beside the              checked against the 1.2.1 clock wiring first; a       ``make RELEASE=1.2.2 grid-clock-bad``
+          top rail of the channel, and a changed                site that a clock wire holds is left out and
+          clock net fails the ECO stage.                        recorded. New shapes stay in the halo.
+   G2     The drop target was put in a script of      high      A goal of the 1.2.2 configuration,                    goals check of signoff-18, each rail
+          the project's own, which would wrap a                 ``ir_drop_pct`` at most 1.5, with each rail read      from the ir check's items
+          sign-off check and need a 1.2.1 ir run for            from the ir check's items.
+          its bad input.
+   G3     Mending whichever rail end holds the        medium    A further end is mended only if a rail still misses   ``make RELEASE=1.2.2 rail-ends
+          worst point has no end, since every lane              1.5% after the first mend, in one more round at       rail-ends-bad``; the rail-end tables of
+          channel's west rail ends are fed from one             most; otherwise the ends are listed as a grid         run eco-3
+          side over up to 5.4 um.                               weakness.
+   G4     Drc on all 320 windows cannot be reached    medium    Every window that holds an added shape or a           ``make RELEASE=1.2.2 drc-coverage
+          by seeds, since the draw favours windows              rerouted wire must be checked, counted from the       drc-coverage-bad``; run drc-seeds-1.2.2
+          with signal wiring and misses those over              ECO's own change list, up to 40 draws; the rest is
+          the macros.                                           listed with what it holds.
    =====  ==========================================  ========  ====================================================  ===========================================

@@ -7,12 +7,13 @@ on the die edges (M4 on the west and east, M5 on the south and north), and its s
 The main clock ``clk`` (678.168 ps) enters at the southwest corner, and the 250 MHz AHB-Lite port on ``hclk`` sits on the
 south edge. The function behind the ports is given in the interface specification (*Pachino-THC interface*).
 
-Four releases share these pins. Release 1.1 is a functional ECO of the 1.0 layout, and release 1.2 is a new layout
+Five releases share these pins. Release 1.1 is a functional ECO of the 1.0 layout, and release 1.2 is a new layout
 of the 1.1 function in which each SRAM's clock runs only in the cycles that read or write it. Release 1.2.1 is the 1.2
 layout with one hold buffer added on the scan enable by ECO, and hand-off views written from the sign-off's own
-parasitics and read back in a parent. The four drop into the same place, with the same pins and supplies; their timing
-views, clock insertion and power differ as given below, and the 1.2.1 abstract leaves more room on M9 beside each
-supply strap.
+parasitics and read back in a parent. Release 1.2.2 is the 1.2.1 layout with part of its VSS grid mended by a
+metal-only ECO, with the netlist and abstract of 1.2.1. The five drop into the same place, with the same pins and
+supplies; their timing views, clock insertion and power differ as given below, and the 1.2.1 and 1.2.2 abstract leaves
+more room on M9 beside each supply strap.
 
 The SRAMs have typical-only timing and power views, so every timing and power figure below that rests on them is an
 estimate. Each figure names the run or layout it was measured on.
@@ -46,6 +47,11 @@ corner, since their reset bounds take that corner's own mean clock arrival. The 
 obstruction (``make RELEASE=1.2.1 abstract-pins``). The committed views are in ``views-1.2.1/``. The views' folder also
 holds the constraints that the parent needs beside the Liberty views (``thc_parent_<mode>_<corner>.sdc``), since the
 Liberty views cannot state them (Bounded paths, below).
+
+``make RELEASE=1.2.2 views`` writes those of release 1.2.2 into ``build/thc-1.2.2/views/`` in the same way, from the
+parasitics of its own sign-off. Its abstract equals 1.2.1's byte for byte (``make RELEASE=1.2.2 abstract-same``), and
+so does ``thc.v`` (``netlist-same``). Its four Liberty views are in ``views-1.2.2/``, and its abstract is that of
+``views-1.2.1/``.
 
 .. table:: Views
 
@@ -424,6 +430,25 @@ clock pins against 59.6 mW in 1.1, with the same 22.5 mW assumed for the macros.
 The worst point on VSS, at (116.2, 119.3) um among the capture unit's read multiplexers beside a lane region, drops
 1.3 mV more than 1.1's worst VSS point, so a parent that used the 1.1 remainder of 3.17 mV on VSS must hold its VSS grid
 to 1.83 mV for 1.2.
+
+Release 1.2.2 keeps the cells and the power of 1.2.1 and feeds the VSS rails of the lane channel east of
+``u_capture_ram[3]`` and ``[8]`` at both ends (run eco-3). Its drop on each rail is within 1.5%, a goal of its
+sign-off, which leaves the parent's grid at least 0.5% of the 2% on each rail.
+
+.. table:: Supply figures of release 1.2.2 at SS (0.63 V), signoff-18
+
+   ==============================================  ================  ================
+   figure                                          VDD               VSS
+   ==============================================  ================  ================
+   power at the workload                           97.8 mW           97.8 mW
+   current                                         155 mA            155 mA
+   static drop in the block, ideal supplies        8.35 mV (1.32%)   7.33 mV (1.16%)
+   limit                                           12.6 mV (2%)      12.6 mV (2%)
+   left to the parent's grid                       4.25 mV (0.68%)   5.27 mV (0.84%)
+   ==============================================  ================  ================
+
+The worst point on VDD lies at (70.0, 109.4) um and on VSS at (70.3, 122.6) um, both at the west end of the lane channel
+east of ``u_capture_ram[1]`` and ``[6]``, where the rails are fed from one side.
 
 Keep-outs
 =========

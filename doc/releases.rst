@@ -1,10 +1,67 @@
 Release notes
 =============
 
-``thc`` has four releases. Release 1.2.1 is the one for chip integration, and each later release was built from the
+``thc`` has five releases. Release 1.2.2 is the one for chip integration, and each later release was built from the
 committed files of the one before, either as a new layout or as an ECO on a routed database. No release is tagged in
 the repository, so each is named by its commit. The commits after a release add run records, documents and checks
 only. Every figure below names the run that gave it, and the run records are in ``runs/``.
+
+Release 1.2.2
+-------------
+
+Commit 06ef75d. The routed layout of 1.2.1 with the VSS rails of the lane channel east of ``u_capture_ram[3]`` and
+``[8]`` fed at their west end too, by a metal-only ECO (run eco-3). Every cell, fill included, the netlist, the clock
+tree and the abstract are those of 1.2.1. No RTL, bench, model, case or constraint changes.
+
+The rows of that channel start just east of the VSS strap at x = 115.86 um, so its 160 VSS rails were fed from the
+east alone over 5.2 um (ir-1, L2). The ECO (``tools/eco_grid.mk``, ``flow/eco_grid.tcl``) carries each rail's M2 over
+the strap inside the macro halo and gives it the grid's via stack to M5, and carries the strap north over the top rails.
+A site is left out where a clock wire lies within a pitch of a new shape: two sites, at y = 73.44 and 157.14 um, the
+second beside the gated clock of ``u_capture_ram[3]``. The 80 signal nets that the new shapes short or crowd are routed
+again with every clock net held, and the router moved 627 more beside them. The clock wiring equals 1.2.1's, and the
+configuration's frozen table keeps ports, netlist, clock tree, base layers, pins, pin order and outline, with M8, M9,
+V7 and V8 unchanged.
+
+The static drop on VSS falls from 10.77 to 7.33 mV, and both rails now meet a goal of at most 1.5%, so the parent's
+grid is left at least 4.25 mV on each. The worst point of each rail is now at the west end of the lane channel east of
+``u_capture_ram[1]`` and ``[6]``, at a rail end fed from one side over 2.9 um (L2).
+
+Built by ``make signoff`` (or, after the 1.2.1 build, ``make RELEASE=1.2.2 eco gds views``) into ``build/thc-1.2.2``.
+Signed off by signoff-18 (``make signoff`` on a clean clone of 06ef75d, 143.6 minutes beside other runs, make exited
+0, 31 checks passed and lock not applicable, since that clone sat outside the folder of the locked limits) and
+release-1.2.2 (``signoff run signoff/thc-1.2.2.toml --release`` from a clone beside them, 32 checks passed, lock
+included), both ``SIGNOFF PASS``. Three earlier clean runs were stopped by hand, each before its sign-off had ended, since
+it would have failed: at 64bbafd ``runs/signoff.csv`` held no figures of 1.2.2 for the record check (c76d3aa adds
+them), at c76d3aa make had no rule to copy the 1.2.1 synthesis stages for the proof (c4401be), and at c4401be the bad
+inputs of the rail-end and window checks searched logs that missed the refusal, which goes to standard error (06ef75d).
+
+.. table:: Release 1.2.2 against release 1.2.1
+
+   ========================================  =========================  ===============================
+   figure                                    1.2.1 (signoff-17)         1.2.2 (signoff-18)
+   ========================================  =========================  ===============================
+   static drop, VSS                          10.77 mV (1.71%)           7.33 mV (1.16%)
+   static drop, VDD                          8.28 mV (1.31%)            8.35 mV (1.32%)
+   power at SS (mW)                          97.816                     97.824
+   setup at SS / TT / FF (ps)                +17.9 / +162.3 / +196.5    +17.9 / +161.9 / +197.5
+   hold at SS / TT / FF (ps)                 +18.5 / +12.5 / +7.4       +18.5 / +12.5 / +7.4
+   shift setup at SS / TT / FF (ps)          +439.5 / +513.1 / +551.6   +439.5 / +513.1 / +551.6
+   clock insertion, SS / TT / FF (ps)        324.8 / 251.7 / 215.5      326.1 / 252.6 / 216.3
+   clock skew over every sink (ps)           29.1 / 26.4 / 30.8         28.4 / 26.3 / 30.8
+   ``scan_en`` hold at FF (ps)               +28.6 at the SE pins       +27.7 at the SE pins
+   signal wire length (um)                   554,039                    553,868
+   placed cells                              93,717                     93,717
+   nets rerouted against the start           2                          708
+   ========================================  =========================  ===============================
+
+Views: the abstract is 1.2.1's (``views-1.2.1/thc.lef``, compared in make and by the sign-off), and ``thc.v`` equals
+1.2.1's. The four Liberty views in ``views-1.2.2/``, ``thc.spef`` and the constraints of each mode and corner are
+written again from the parasitics of the 1.2.2 sign-off and read back as in 1.2.1. The read-back found the Liberty
+views at most +0.68 ps optimistic at SS and +0.45 ps at FF against flat timing, with no check in one run alone, and
+the replayed constraints within 0.005 ps of the sign-off at every endpoint (signoff-18). The clock nets are those of
+1.2.1, but the rerouted nets beside them changed their coupling: the latest flip-flop at SS is 1.3 ps later and the
+mean register arrival 1.0 ps later than the integration notes give, inside the read-back's tolerance. Known weaknesses: F1 to
+F8, F10, T2, T4 to T9, L1 to L4, L6, L7, X1 to X3.
 
 Release 1.2.1
 -------------
@@ -317,12 +374,17 @@ L1
 L2
    The static drop on VSS rose from 1.50% to 1.71% in 1.2 while VDD fell. The rows east of ``u_capture_ram[3]`` and
    ``[8]`` start 0.216 um further east than in 1.1 and miss the VSS strap at x = 115.86 um, so 160 VSS rails there are
-   fed from one end under four clock buffers (ir-1). The mend, not tried, is to run the rows and rails through the
-   macro halos to the macro edge and to check in the grid stage that no cell is more than 3.4 um of rail from a via
-   stack. Releases 1.2 and 1.2.1 (signoff-17, 1.71% on VSS).
+   fed from one end under four clock buffers (ir-1). Releases 1.2 and 1.2.1 (signoff-17, 1.71% on VSS). Release 1.2.2
+   feeds 158 of them at both ends by a metal-only ECO (eco-3, 1.16% on VSS in signoff-18). Two sites under clock wires,
+   at y = 73.44 and 157.14 um, stay fed from the east. Every rail end beside a macro column is still fed from one side
+   where the strap beyond it lies under the macro or its halo: 219 VSS and 214 VDD ends over 3.4 um, up to 5.2 um, and
+   the worst point of each rail lies at such an end (eco-3). The mend for the next layout is to run the rows and rails
+   through the halos to the macro edge and to check in the grid stage that no cell is more than 3.4 um of rail from a
+   via stack. Every release.
 L3
    IR drop is static, with the M9 pins as ideal supplies. It leaves 1.3 mV of the 2% limit on VDD to the parent's grid
-   in 1.0 and 1.1, and 1.8 mV on VSS in 1.2 and 1.2.1 (signoff-17, 10.77 mV of 12.6 mV).
+   in 1.0 and 1.1, 1.8 mV on VSS in 1.2 and 1.2.1 (signoff-17, 10.77 mV of 12.6 mV), and 4.25 mV on VDD in 1.2.2
+   (signoff-18, 8.35 mV).
 L4
    The drc check judges 64 of the die's 320 windows a draw, and markers in the 17 rules that the kit's stock blocks
    break too (51,430 in signoff-17) are not judged. Four more draws passed on the GDS of 1.0, whose windows were not
@@ -360,9 +422,10 @@ X3
 Building and checking
 ---------------------
 
-The make targets build release 1.0 unless ``RELEASE=1.1``, ``RELEASE=1.2`` or ``RELEASE=1.2.1`` is given, which
-takes the build folder ``build/thc-1.1``, ``build/thc-1.2`` or ``build/thc-1.2.1``, the design file of that release's
-patched copy (1.2.1 takes 1.2's) and its configuration in ``signoff/``. Each layout or ECO stage writes its own
+The make targets build release 1.0 unless ``RELEASE=1.1``, ``RELEASE=1.2``, ``RELEASE=1.2.1`` or ``RELEASE=1.2.2``
+is given, which takes the build folder ``build/thc-1.1``, ``build/thc-1.2``, ``build/thc-1.2.1`` or
+``build/thc-1.2.2``, the design file of that release's patched copy (1.2.1 and 1.2.2 take 1.2's) and its configuration
+in ``signoff/``. Each layout or ECO stage writes its own
 database, so a stage can be run again alone.
 
 .. list-table:: Make targets by release
@@ -396,8 +459,16 @@ database, so a stage can be run again alone.
      - the abstract in a parent floorplan, every pin routed, with four bad abstracts
    * - ``make RELEASE=1.2.1 sdc-replay sdc-replay-bad``
      - the constraints of each mode and corner timed against the sign-off's endpoints
+   * - ``make RELEASE=1.2.2 eco gds views``
+     - the grid ECO on the routed 1.2.1 database, its GDS, and the views from a parasitics-only sign-off run
+   * - ``make RELEASE=1.2.2 grid-changes rail-ends drc-coverage``
+     - the list of shapes that the grid ECO changed, the rail ends fed from one side before and after it, and the drc
+       windows of every draw counted against the change list
+   * - ``make signoff-1.2.1``
+     - release 1.2.1 as released: the 1.2 layout, the hold ECO, ``signoff run signoff/thc-1.2.1.toml`` and every own
+       check
    * - ``make signoff``
-     - the newest release, 1.2.1: the 1.2 layout, the ECO, the views, ``signoff run signoff/thc-1.2.1.toml`` and
+     - the newest release, 1.2.2: the 1.2 layout, both ECOs, the views, ``signoff run signoff/thc-1.2.2.toml`` and
        every own check, the read-backs included
    * - ``make views-commit``, ``make RELEASE=1.1 views-commit``, ``make RELEASE=1.2 views-commit``
      - copy fresh views into ``views/``, ``views-1.1/`` or ``views-1.2/`` after a layout change
@@ -422,8 +493,9 @@ builds release 1.2: the patched copy with the comparison of its bench and cases 
 gate, the 1.2 equivalence check, the 1.2 views with the abstract's comparison with ``views/thc.lef`` and the views
 check, and the proof of 1.2 against the 1.1 RTL. Last, for release 1.2.1, it runs the hold ECO with its route gate and
 the bad inputs of its selection and check, the equivalence of the ECO netlist, and the 1.2.1 abstract with its pin
-comparison and its read-back into a parent floorplan. The read-back of the timing views needs the sign-off's
-parasitics and runs in ``make signoff``.
+comparison and its read-back into a parent floorplan. Last, it runs the grid ECO of 1.2.2 with its route gate and
+compares its netlist with 1.2.1's. The read-back of the timing views needs the sign-off's parasitics, and the change
+list, the rail ends and the drc window count need the sign-off run, so they run in ``make signoff``.
 
 ``make signoff`` and the other whole sign-off targets build the release to GDS and views, run the sign-off command,
 and then the route gate, the utilization, SLVT share and clock tree checks at SS, TT and FF (judged on the sign-off's
@@ -434,7 +506,10 @@ test, the abstract's equality with 1.0's and the ECO's clock wiring and exceptio
 the abstract's equality with 1.0's, the bench comparison's bad input and the proof against the 1.1 RTL; for 1.2.1 the
 assertion tests, the ECO's selection and check bad inputs, the abstract's pin comparison with 1.0's, the abstract and
 timing read-backs and the replay of the constraints against the sign-off's endpoints, and the 1.2 checks of the bench
-and the proof against 1.1. Every step runs, and any failure fails the target. The own checks read the final DEF.
+and the proof against 1.1; for 1.2.2 the assertion tests, the equality of its netlist and abstract with 1.2.1's, the
+clock wiring comparison's bad input, the change list, the rail ends and the drc window count with their bad inputs,
+the read-backs and the replay, the 1.2 checks of the bench and the proof against 1.1, and the route gate and bad inputs
+of the 1.2.1 hold ECO that it starts from. Every step runs, and any failure fails the target. The own checks read the final DEF.
 
 .. table:: Run times on a 15-core machine
 
@@ -452,6 +527,8 @@ and the proof against 1.1. Every step runs, and any failure fails the target. Th
    ``make signoff-1.2``   e41de18     62          signoff-15, beside other work
    ``make signoff``       a0c9b89     85.5        signoff-16, alone, release 1.2.1
    ``make signoff``       59a9afe     91.4        signoff-17, alone, release 1.2.1
+   ``make test``          06ef75d     39.7        ci-6, with the 1.2.2 steps, beside signoff-18 and drc seeds
+   ``make signoff``       06ef75d     143.6       signoff-18, release 1.2.2, beside drc seeds and ci-6
    =====================  ==========  ==========  =====================================================
 
 Layout stages run on 8 threads and the equivalence on 4. Earlier whole sign-offs took 60 to 75 minutes and up to

@@ -54,3 +54,8 @@ release-1.2.1,2026-12-25,59a9afe,sign-off release,93717,14044.8,186.62 x 155.52,
 ci-4,2026-12-25,26c59ab,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME, alone on 15 cores: passed in 20.8 min with the 1.2.1 steps (ECO, proofs, abstract read-back); route gate of 1.2.1 on the flow's extraction"
 drc-seeds-1.2.1,2026-12-25,59a9afe,sign-off drc,93717,14044.8,186.62 x 155.52,67.0,,,,,,0,"drc check with seeds 2 to 5 on the 1.2.1 GDS of signoff-17, 64 of 320 windows each, all passing; with the default draw 197 distinct windows checked, 123 never"
 ci-5,2026-12-25,487104b,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME, alone on 15 cores: passed in 25.7 min with the document check and its bad input first and the two new bad inputs of the hold ECO selection; route gate of 1.2.1 on the flow's extraction"
+eco-3,2026-12-25,64bbafd,ECO,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"grid ECO of release 1.2.2 on the routed 1.2.1 database by make RELEASE=1.2.2 eco gds grid-changes on 8 threads, 3 min 13 s: 158 of 160 VSS rails east of capture 3 and 8 carried over the strap at x = 115.86 um with a via stack to M5, 2 sites under clock wires left out, 80 signal nets displaced and 707 rerouted, 930 clock nets equal, 0 router violations; slack on the flow's extraction as 1.2.1"
+record-1.2.2,2026-12-25,64bbafd,sign-off record,93717,14044.8,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,,"signoff run --record with the bench, size, constrained, exceptions, slack, power, routing and placement checks on the working build of 64bbafd: 16 figures of thc-1.2.2 written to runs/signoff.csv (commit c76d3aa)"
+signoff-18,2026-12-25,06ef75d,sign-off,93717,14044.8,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"make signoff (release 1.2.2) on a clean clone with an empty HOME: SIGNOFF PASS, 31 checks with frozen (M8 to V8 unchanged), goals (ir at most 1.5%), faults and record; lock N/A, the clone being outside the folder of the locked limits; every own check passed with its bad inputs; make exited 0; 143.6 min beside drc seeds, the release run and make test"
+release-1.2.2,2026-12-25,06ef75d,sign-off release,93717,14044.8,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"signoff run --release of signoff/thc-1.2.2.toml from a clone of 06ef75d beside the locked limits, on the build of signoff-18: SIGNOFF PASS, 32 checks passed, lock included; 38.1 min beside make test and drc seeds"
+ci-6,2026-12-25,06ef75d,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 39.7 min beside the end of signoff-18, the release run and drc seeds, not alone; adds the grid ECO of 1.2.2 with its route gate and netlist comparison"

@@ -31,6 +31,7 @@ parser.add_argument("--top", type=int, default=20, help="rail ends listed per ne
 parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                     help="um; only rails whose segment intersects the window")
 parser.add_argument("--supply", type=float, default=0.63, help="supply in volts for the current")
+parser.add_argument("--order", choices=("length", "current"), default="length", help="which ends are listed first")
 args = parser.parse_args()
 
 
@@ -281,8 +282,13 @@ for net_name in NETS:
                    f"{heaviest['watts'] / args.supply * 1e6:.3f} uA over {um(heaviest['length'])} um ({where(heaviest)})")
     for left, right, y in unfed[net_name]:
         summary.append(f"rails: UNFED {net_name} rail y {um(y)} from x {um(left)} to {um(right)} has no VIA23 stack")
-    top = sorted(items, key=lambda item: (-item["length"], -item["watts"]))[:args.top]
-    document += [f"{net_name}, {len(top)} longest ends", "-" * len(f"{net_name}, {len(top)} longest ends"), ""]
+    if args.order == "length":
+        top = sorted(items, key=lambda item: (-item["length"], -item["watts"]))[:args.top]
+        title = f"{net_name}, {len(top)} longest ends"
+    else:
+        top = sorted(items, key=lambda item: (-item["watts"], -item["length"]))[:args.top]
+        title = f"{net_name}, {len(top)} ends with the most current"
+    document += [title, "-" * len(title), ""]
     document += simple_table(header, [row(net_name, item) for item in top]) + [""]
 if skipped:
     summary.append("rails: skipped components whose master is in no LEF: "
