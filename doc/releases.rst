@@ -23,7 +23,8 @@ configuration's frozen table keeps ports, netlist, clock tree, base layers, pins
 V7 and V8 unchanged.
 
 The static drop on VSS falls from 10.77 to 7.33 mV, and both rails now meet a goal of at most 1.5%, so the parent's
-grid is left at least 4.25 mV on each. The worst point of each rail is now at the west end of the lane channel east of
+grid is left at least 4.25 mV on each. Drc passed on 40 draws, which checked every window that holds a new VSS shape and
+66 of the 73 windows that the ECO changed (drc-seeds-1.2.2). The worst point of each rail is now at the west end of the lane channel east of
 ``u_capture_ram[1]`` and ``[6]``, at a rail end fed from one side over 2.9 um (L2).
 
 Built by ``make signoff`` (or, after the 1.2.1 build, ``make RELEASE=1.2.2 eco gds views``) into ``build/thc-1.2.2``.
@@ -386,10 +387,12 @@ L3
    in 1.0 and 1.1, 1.8 mV on VSS in 1.2 and 1.2.1 (signoff-17, 10.77 mV of 12.6 mV), and 4.25 mV on VDD in 1.2.2
    (signoff-18, 8.35 mV).
 L4
-   The drc check judges 64 of the die's 320 windows a draw, and markers in the 17 rules that the kit's stock blocks
-   break too (51,430 in signoff-17) are not judged. Four more draws passed on the GDS of 1.0, whose windows were not
-   kept, and four on the GDS of 1.2.1. The five draws on 1.2.1 checked 197 distinct windows, so 123 windows of the
-   layout that 1.2 and 1.2.1 share were never checked (``runs/drc-seeds.rst``). Every release.
+   The drc check judges 64 of the die's 320 windows a draw, and markers in the 13 to 17 rules that the kit's stock blocks
+   break too (51,482 in signoff-18) are not judged. Four more draws passed on the GDS of 1.0, whose windows were not
+   kept, and four on the GDS of 1.2.1, which together checked 197 distinct windows (``runs/drc-seeds.rst``). On the GDS
+   of 1.2.2, 40 draws passed and checked 283 windows. 66 of the 73 windows that the grid ECO changed were checked, and
+   7 never were, each mostly over a macro and holding only wires of rerouted nets (``runs/drc-seeds-1.2.2.rst``). Every
+   release.
 L5
    The frozen check of 1.1 refuses fill cells as exceptions, since removed fill is no placement change to it, so the
    five fill cells that the ECO took out under the new cells are listed in ``runs/eco-1.rst`` and the ECO's own list,

@@ -10,7 +10,7 @@ From a clean clone of 06ef75d, with the build folder empty and an empty HOME, ``
 patches, synthesized and laid out 1.2 from the committed files, ran the hold ECO of 1.2.1 and the grid ECO, extracted
 the sign-off's parasitics (``signoff run --only parasitics``), wrote the views, ran the whole sign-off of
 ``signoff/thc-1.2.2.toml`` and every own check on 1.2.2, the read-backs included, and the bad inputs of the 1.2.1 ECO
-that it starts from (run signoff-18, SOTIME minutes, make exited SOEXIT). The clone sat outside the folder that holds
+that it starts from (run signoff-18, 143.6 minutes beside drc seeds, the release run and the test command, make exited 0). The clone sat outside the folder that holds
 the locked limits, so that run's lock check had nothing to compare (N/A). ``signoff run signoff/thc-1.2.2.toml
 --release --out build/signoff/release-1.2.2`` then ran the release bars on the same build from a clone of 06ef75d that
 does sit beside the locked limits, and its lock check passed (38.1 minutes, beside the end of signoff-18, the test

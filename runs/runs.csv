@@ -59,3 +59,4 @@ record-1.2.2,2026-12-25,64bbafd,sign-off record,93717,14044.8,186.62 x 155.52,67
 signoff-18,2026-12-25,06ef75d,sign-off,93717,14044.8,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"make signoff (release 1.2.2) on a clean clone with an empty HOME: SIGNOFF PASS, 31 checks with frozen (M8 to V8 unchanged), goals (ir at most 1.5%), faults and record; lock N/A, the clone being outside the folder of the locked limits; every own check passed with its bad inputs; make exited 0; 143.6 min beside drc seeds, the release run and make test"
 release-1.2.2,2026-12-25,06ef75d,sign-off release,93717,14044.8,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"signoff run --release of signoff/thc-1.2.2.toml from a clone of 06ef75d beside the locked limits, on the build of signoff-18: SIGNOFF PASS, 32 checks passed, lock included; 38.1 min beside make test and drc seeds"
 ci-6,2026-12-25,06ef75d,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 39.7 min beside the end of signoff-18, the release run and drc seeds, not alone; adds the grid ECO of 1.2.2 with its route gate and netlist comparison"
+drc-seeds-1.2.2,2026-12-25,64bbafd,sign-off drc,93717,14044.8,186.62 x 155.52,67.0,,,,,,0,"drc check with seeds 2 to 40 on the 1.2.2 GDS of the working build of 64bbafd (equal to signoff-18's by strmcmp), 64 of 320 windows each, all passing; with the default draw of signoff-18, 40 draws checked 283 windows and 66 of the 73 windows that the grid ECO changed; 7 never, all mostly over macros"
