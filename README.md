@@ -50,12 +50,14 @@ unless the row names another run. Figures that rest on the SRAMs' typical-only v
 
 Release 1.2.2 (commit 06ef75d) is signed off. From a clean clone with an empty HOME, `make signoff` built the 1.2
 layout, the hold ECO of 1.2.1 and the grid ECO, wrote and read back the views, ended the sign-off with `SIGNOFF PASS`
-and passed every own check with its bad inputs (run signoff-18). `signoff run signoff/thc-1.2.2.toml --release` then
-ended with `SIGNOFF PASS` (run release-1.2.2). `signoff/pending` is empty. What stays open is listed as known weaknesses
-in `doc/releases.rst`, chiefly: the SRAM clock gating outside the equivalence proof, seven mutants that survive without
-a proof, 2,383 compare points of the sign-off's rtl check resting on random cycles, rail ends beside every macro column
-fed from one side (eco-3), and drc judged on sampled windows, with 7 windows that the grid ECO changed never drawn, all over macros (drc-seeds-1.2.2). The figures above come from
-commit 06ef75d; the commits after it add documents, run records and checks only.
+and passed every own check with its bad inputs (run signoff-18, whose clone sat away from the locked limits, so its
+lock check had nothing to compare). `signoff run signoff/thc-1.2.2.toml --release` from a clone beside them then ended
+with `SIGNOFF PASS`, lock included (run release-1.2.2). `signoff/pending` is empty. What stays open is listed as known
+weaknesses in `doc/releases.rst`, chiefly: the SRAM clock gating outside the equivalence proof, seven mutants that
+survive without a proof, 2,383 compare points of the sign-off's rtl check resting on random cycles, rail ends beside
+every macro column fed from one side (eco-3), and drc judged on sampled windows, with 7 windows that the grid ECO
+changed never drawn, all over macros (drc-seeds-1.2.2). The figures above come from commit 06ef75d; the commits after
+it add documents and run records only.
 
 | release | commit | change | built by | signed off in |
 |---|---|---|---|---|
