@@ -43,9 +43,14 @@ $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/setup.tcl flow/regions.tcl flow/cts
 	$(LAYPNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/cts.log
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/grt.tcl flow/macro_gate_timing.tcl
+$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/setup.tcl flow/regions.tcl flow/grt.tcl flow/macro_gate_timing.tcl $(SHIFT_HOLD_TCL)
 	$(LAYPNR_RUN) -log $(BUILD)/grt.log flow/grt.tcl > /dev/null
 	grep -h "^timing:" $(BUILD)/grt.log
+ifdef SHIFT_HOLD_SDC
+	SDC_FILE=$(SHIFT_HOLD_SDC) $(LAYPNR_RUN) -log $(BUILD)/shift_hold.log $(SHIFT_HOLD_TCL) > /dev/null \
+	    || { grep -h "^shift:" $(BUILD)/shift_hold.log; rm -f $@; exit 1; }
+	grep -h "^shift:" $(BUILD)/shift_hold.log
+endif
 
 $(BUILD)/routed.odb: $(BUILD)/grt.odb flow/setup.tcl flow/fill.tcl flow/route.tcl
 	$(LAYPNR_RUN) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { grep -h "^route:" $(BUILD)/route.log; exit 1; }
