@@ -10,7 +10,31 @@ ECO_PATCH := eco/thc-1.1.patch
 POWER_BUILD := build/thc-1.2
 POWER_SRC := $(POWER_BUILD)/src
 POWER_PATCH := eco/thc-1.2.patch
-ifeq ($(RELEASE),1.2.2)
+ifeq ($(RELEASE),1.3)
+# the function of 1.2 with the RTL mends of 1.3, laid out anew with the pins and abstract of 1.2.1, the VSS rails of the
+# lane channel east of the third capture macro column fed at both ends by the grid, and views from the sign-off's
+# parasitics
+BUILD := build/thc-1.3
+MEND_SRC := $(BUILD)/src
+MEND_PATCH := eco/thc-1.3.patch
+DESIGN_JSON := $(BUILD)/design.json
+SIGNOFF_CONFIG := signoff/thc-1.3.toml
+SIGNOFF_OUT := build/signoff/run-1.3
+VIEWS_DIR := views-1.3
+export MACRO_CLOCK_GATES := 1
+export PIN_LEF := views/thc.lef
+export GRID_FEED_STRAP_X := 115860
+export GRID_FEED_REACH := 300
+# the scan enable's hold into the scan flip-flops, which the functional constraints leave untimed, is mended at global
+# route under the shift constraints
+SHIFT_HOLD_SDC := constraints/shift_scan_en.sdc
+SHIFT_HOLD_TCL := flow/shift_hold.tcl
+RESET_MODELS = tb/models/ICGx1_ASAP7_75t_L.v tb/models/AND2x2_ASAP7_75t_L.v $(MEND_SRC)/tb/models/ICGx8DC_ASAP7_75t_L.v
+VIEWS_FROM_SIGNOFF := 1
+export VIEWS_M9_CLEARANCE := 1
+VIEW_COPIES := thc.v
+SDC_PARASITICS = $(VIEW_PARASITICS)/parasitics
+else ifeq ($(RELEASE),1.2.2)
 # the routed 1.2.1 layout with the VSS rails east of the third capture macro column fed at their west end too, by a
 # metal-only ECO, and views written again from its sign-off's parasitics
 BUILD := build/thc-1.2.2
@@ -289,6 +313,21 @@ doc/images/thc_units_1.2.png: $(POWER_BUILD)/placed.odb scripts/picture_units.tc
 
 validate:
 	signoff validate signoff/thc.toml
+
+# the 1.3 copy of the 1.2 source with the mends of 1.3
+ifeq ($(RELEASE),1.3)
+$(MEND_SRC)/.patched: $(MEND_PATCH) $(POWER_SRC)/.patched
+	rm -rf $(MEND_SRC)
+	mkdir -p $(MEND_SRC)
+	cp -r $(POWER_SRC)/rtl $(POWER_SRC)/tb $(POWER_SRC)/model $(POWER_SRC)/tests $(POWER_SRC)/design.json $(MEND_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(MEND_SRC) < $(MEND_PATCH)
+	touch $@
+
+$(BUILD)/design.json: $(MEND_SRC)/.patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(MEND_SRC) $@
+
+mend-source: $(BUILD)/design.json
+endif
 
 # the 1.2 copy of the 1.1 function, whose bench and cases must be those of 1.1 but for added models of kit cells
 $(POWER_SRC)/.patched: $(POWER_PATCH) $(ECO_SRC)/.patched

@@ -44,6 +44,8 @@ foreach {grid cell offset} {sram_256x32 fakeram7_256x32 0.5 sram_128x64 fakeram7
 
 pdngen
 
+if {[info exists ::env(GRID_FEED_STRAP_X)]} { source flow/rail_feed.tcl }
+
 # sram strap check
 set failures 0
 foreach inst [$block getInsts] {
