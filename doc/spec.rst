@@ -73,7 +73,7 @@ Half-band coefficients
 
 Both 23-tap filters use the twelve coefficients ``g``, and the 11-tap filter the six coefficients ``q``, in Q15. Each set sums to
 32,768, so the DC gain is one. The filters are Kaiser-windowed half-bands (beta 5.0 and 4.0); their stopbands beyond 0.8 pi are
-below -67 dB and -44 dB.
+below -67 dB and -42 dB.
 
 .. table:: Coefficients
 
@@ -374,8 +374,7 @@ Configuration changes
 
 Software writes land in staging registers in the main clock domain. ``BYPASS`` applies at once. Every other field applies at the
 next apply edge ``A_c``. Order and NCO word apply to the reference path from the first transmit sample whose ``tx_valid`` is
-sampled after ``A_c``; a transmit sample sampled at ``A_c`` itself uses the old values. (A transmit strobe in the cycle
-before or after ``A_c`` may see either, so a stream that writes these fields keeps its strobes more than one cycle away.) A write that reaches the main domain in the
+sampled at ``A_c`` or later; one sampled before ``A_c`` uses the old values. A write that reaches the main domain in the
 same cycle as ``A_c`` applies at this boundary or at the next one; the order is free, and the testbench makes no such write.
 
 Reading ``DELAY`` and ``NCO_FCW`` returns the values in effect, which the steering unit changes, so a written value reads back
