@@ -63,7 +63,8 @@ Outcomes
    case                                                      outcome
    ========================================================  ================================================================
    word access (``hsize`` = 2, ``haddr[1:0]`` = 0) to a      OKAY after wait states, while the access crosses to the main
-   mapped register, both resets high                         clock domain and back (5 to 7 ``hclk`` cycles)
+   mapped register, both resets high                         clock domain and back; the data phase, its last cycle included,
+                                                             lasts 5 to 7 ``hclk`` cycles
    ``hsize`` other than 2, or ``haddr[1:0]`` not zero        ERROR, nothing written
    address not in the register map                           ERROR
    write to a read-only register                             ERROR, nothing written
@@ -97,12 +98,13 @@ Offsets are byte addresses within the 4 KiB window. Reset values apply after ``r
    0x008       DELAY        RW      0           [9:0] D; reads the D in effect
    0x00C       NCO_FCW      RW      0           NCO frequency word; reads the word in effect
    0x010       NCO_GAIN     RW      8           [4:0] right shift of the NCO steering term
-   0x014       STEER_MIN    RW      0x00001000  energy floor for a delay step
+   0x014       STEER_MIN    RW      0x00001000  [31:0] energy floor for a delay step
    0x018       STEER_RATIO  RW      16          [4:0] multiple of the mean tap energy, in quarters
    0x01C       STATUS       RW1C    0           [0] RANGE: a delay step was refused at 0 or 1,023
                                                 [1] STEPPED: a delay step was made; writing 1 clears a bit
    0x020       UPDATE       RO      0           [31:16] number of tap updates since reset
-                                                [15:0] receive sample count, modulo 2^16, of the boundary at which the taps last changed
+                                                [15:0] receive sample count, modulo 2^16, of the boundary of the last update that
+                                                [31:16] counts, whether or not it changed a tap
    0x100 + 4i  TAP          RO      0           i = 8b + k, tap k of branch b; [15:0] real, [31:16] imaginary, Q3.12
    ==========  ===========  ======  ==========  ========================================================================================
 
@@ -142,4 +144,5 @@ Reset lengths
 
 ``rst_n`` must be low for at least two ``clk`` periods (1.36 ns), and ``hresetn`` must be sampled low at one rising edge of
 ``hclk`` at least. The specification derives both. After ``rst_n`` the canceller is in bypass with taps zero, D zero and
-adaptation off, and after ``hresetn`` alone it keeps running with its configuration.
+adaptation off, and after ``hresetn`` alone it keeps running with its configuration. Strobes sampled at the first three ``clk``
+edges after ``rst_n`` rises are ignored, and those from the fifth on are taken; one at the fourth may be either.
