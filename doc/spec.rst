@@ -332,6 +332,7 @@ does not walk when no harmonic is present.
 
 **NCO.** When ``NCO_STEER`` is set, the frequency word in effect becomes ``(F + rnd(phi, NCO_GAIN)) mod 2^32``.
 
+The steering unit uses the settings in effect while it runs, not those that apply at the boundary where its result applies.
 The taps, D and F from one solve apply together at the capture's apply boundary. A delay step also clears the adaptation as
 `Clears and restarts`_ says, and the capture that starts at that boundary is recorded at once (the line is consistent after a step).
 
@@ -386,11 +387,12 @@ Control, clocks and resets
 Clocks
 ------
 
-``clk`` (678.168 ps) runs everything but the bus interface. ``hclk`` (4.0 ns) is asynchronous to it. All configuration and status
-registers are in the main domain. Each AHB access crosses through a four-phase handshake (request, then acknowledge, each through a
-synchronizer) with the address, write data and read data held stable while they cross. Synchronizers have three stages into
-``clk`` and two into ``hclk``, and sit behind ``thc_sync``. Every crossing is bounded by ``set_max_delay -ignore_clock_latency``
-at one main-clock period with ``set_false_path -hold``; the clocks have no other path between them.
+``clk`` (678.168 ps) runs everything but the bus interface. ``hclk`` (4.0 ns) is asynchronous to it. ``hclk`` may stop while no
+transfer is in progress. All configuration and status registers are in the main domain. Each AHB access crosses through a
+four-phase handshake (request, then acknowledge, each through a synchronizer) with the address, write data and read data held
+stable while they cross. Synchronizers have three stages into ``clk`` and two into ``hclk``, and sit behind ``thc_sync``. Every
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` at one main-clock period with ``set_false_path -hold``; the clocks
+have no other path between them.
 
 The design is one flat level, so flat timing across a hierarchy does not apply to it.
 
