@@ -73,7 +73,7 @@ Half-band coefficients
 
 Both 23-tap filters use the twelve coefficients ``g``, and the 11-tap filter the six coefficients ``q``, in Q15. Each set sums to
 32,768, so the DC gain is one. The filters are Kaiser-windowed half-bands (beta 5.0 and 4.0); their stopbands beyond 0.8 pi are
-below -67 dB and -44 dB.
+below -67 dB and -42 dB.
 
 .. table:: Coefficients
 
@@ -332,6 +332,7 @@ does not walk when no harmonic is present.
 
 **NCO.** When ``NCO_STEER`` is set, the frequency word in effect becomes ``(F + rnd(phi, NCO_GAIN)) mod 2^32``.
 
+The steering unit uses the settings in effect while it runs, not those that apply at the boundary where its result applies.
 The taps, D and F from one solve apply together at the capture's apply boundary. A delay step also clears the adaptation as
 `Clears and restarts`_ says, and the capture that starts at that boundary is recorded at once (the line is consistent after a step).
 
@@ -374,8 +375,7 @@ Configuration changes
 
 Software writes land in staging registers in the main clock domain. ``BYPASS`` applies at once. Every other field applies at the
 next apply edge ``A_c``. Order and NCO word apply to the reference path from the first transmit sample whose ``tx_valid`` is
-sampled after ``A_c``; a transmit sample sampled at ``A_c`` itself uses the old values. (A transmit strobe in the cycle
-before or after ``A_c`` may see either, so a stream that writes these fields keeps its strobes more than one cycle away.) A write that reaches the main domain in the
+sampled at ``A_c`` or later; one sampled before ``A_c`` uses the old values. A write that reaches the main domain in the
 same cycle as ``A_c`` applies at this boundary or at the next one; the order is free, and the testbench makes no such write.
 
 Reading ``DELAY`` and ``NCO_FCW`` returns the values in effect, which the steering unit changes, so a written value reads back
@@ -387,11 +387,12 @@ Control, clocks and resets
 Clocks
 ------
 
-``clk`` (678.168 ps) runs everything but the bus interface. ``hclk`` (4.0 ns) is asynchronous to it. All configuration and status
-registers are in the main domain. Each AHB access crosses through a four-phase handshake (request, then acknowledge, each through a
-synchronizer) with the address, write data and read data held stable while they cross. Synchronizers have three stages into
-``clk`` and two into ``hclk``, and sit behind ``thc_sync``. Every crossing is bounded by ``set_max_delay -ignore_clock_latency``
-at one main-clock period with ``set_false_path -hold``; the clocks have no other path between them.
+``clk`` (678.168 ps) runs everything but the bus interface. ``hclk`` (4.0 ns) is asynchronous to it. ``hclk`` may stop while no
+transfer is in progress. All configuration and status registers are in the main domain. Each AHB access crosses through a
+four-phase handshake (request, then acknowledge, each through a synchronizer) with the address, write data and read data held
+stable while they cross. Synchronizers have three stages into ``clk`` and two into ``hclk``, and sit behind ``thc_sync``. Every
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` at one main-clock period with ``set_false_path -hold``; the clocks
+have no other path between them.
 
 The design is one flat level, so flat timing across a hierarchy does not apply to it.
 
