@@ -12,7 +12,8 @@ clock stage and scan stitching of 1.0, the SRAM Liberty and the clock report of 
 the release 1.2.1 plan for reading the hand-off views back, against the integration notes, the constraints of both modes,
 the view-writing scripts and the committed 1.2 views. Findings G1 to G4 came from a review of the release 1.2.2 plan
 for mending the VSS grid by a metal-only ECO, against the grid and floorplan scripts, the earlier ECO stages, the 1.2.1
-configuration and the run records ir-1 and drc-seeds.
+configuration and the run records ir-1 and drc-seeds. Findings C1 and C2 came from a check of release 1.2.2 at its ports
+against the specification and the interface.
 
 A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
 test or run named in its row passes. The release notes list what stays open at each release.
@@ -79,11 +80,12 @@ test or run named in its row passes. The release notes list what stays open at e
           unit records from history that still                  new harmonic samples, ``2t + 11``.                    ``midwrite``)
           holds the old reference and the filter's
           old contents.
-   R17    During a core reset alone, a slave that     medium    Wait states are only for the release of               bench runs ``reset_core`` and
-          waits for the handshake hangs the bus;                ``hresetn``. While the synchronized core reset is     ``reset_both``
-          one that answers OKAY loses writes.                   active the slave answers ERROR, and in the two or
-                                                                three ``hclk`` cycles after ``rst_n`` rises either
-                                                                answer is allowed.
+   R17    During a core reset alone, a slave that     medium    Wait states are only for the release of ``hresetn``.  bench runs ``reset_core`` and
+          waits for the handshake hangs the bus; one            While the synchronized core reset is active the       ``reset_both``
+          that answers OKAY loses writes.                       slave answers ERROR, but a read completing at the
+                                                                first ``hclk`` edge after ``rst_n`` falls may end
+                                                                OKAY, and in the two or three ``hclk`` cycles after
+                                                                ``rst_n`` rises either answer is allowed.
    E1     Setting ``ADAPT`` again was to clear the    high      A boundary where ``ADAPT`` applies as 1 after 0 is    bench runs ``converge`` (cases
           adaptation at its boundary and discard the            handled as one with a delay step: the due solve       ``restart_m3`` and ``restart_m4``, gaps of
           solve due there. With a gap of one                    applies, then the clear. Only the next state of the   1, 2, 3 and 10 at m = 3 and 4) and
@@ -175,4 +177,18 @@ test or run named in its row passes. The release notes list what stays open at e
           by seeds, since the draw favours windows              rerouted wire must be checked, counted from the       drc-coverage-bad``; run drc-seeds-1.2.2
           with signal wiring and misses those over              ECO's own change list, up to 40 draws; the rest is
           the macros.                                           listed with what it holds.
+   C1     A reset synchronizer reached the            high      ``sampled`` is high for the one cycle of an access    ``thc_reset_skew_tb`` run ``write_skew``;
+          flip-flops of the handshake at edges one              and alone decides that it is made, and ``bus_ack``    bench runs ``reset_fabric`` and
+          apart. A fabric reset cleared ``wdata`` at            alone decides its acknowledge. The transfer words     ``reset_both``
+          the edge that took a write of 0x00000403              and read data loaded under them have no reset, so a
+          to ``CTRL`` while ``sampled``, ``write``              write is done whole or not at all.
+          and ``addr`` loaded, and ``CTRL`` became
+          0. A cleared ``addr`` bit sent a word to
+          another register.
+   C2     A core reset reached the ``hrdata``         high      A write completes or not by ``hreadyout`` alone       ``thc_reset_skew_tb`` run ``read_skew``;
+          flip-flops before the edge that completed             against the synchronized core reset. A read takes a   bench run ``reset_core``
+          a read of ``ID`` and ``hreadyout`` after              copy of it retimed by one ``hclk`` flip-flop for
+          it, so the read ended OKAY with zero.                 ``hreadyout`` and ``hrdata`` alike, and the core end
+                                                                holds the read data through the reset, so the read
+                                                                ends OKAY with its data or with ERROR.
    =====  ==========================================  ========  ====================================================  ===========================================

@@ -340,15 +340,18 @@ The two resets are independent, and each may be asserted alone, together with th
    ===========  ============================  =======================================================================================
    ``rst_n``    low for two ``clk`` periods   asynchronous, active low. Clears the canceller to bypass with taps zero, D zero and
                 (1.36 ns)                     adaptation off, through a three-stage synchronizer into ``clk`` and a two-stage one
-                                              into ``hclk``. AHB-Lite transfers end with ERROR while the core is in reset.
+                                              into ``hclk``. AHB-Lite transfers end with ERROR while the core is in reset, but
+                                              a read that completes at the first ``hclk`` edge after ``rst_n`` falls may end
+                                              OKAY with its data.
    ``hresetn``  low at one rising edge of     synchronous to ``hclk``, active low. Resets the bus interface at once and the
                 ``hclk``                      ``clk`` end of the handshake through a three-stage synchronizer. The canceller keeps
-                                              running with its configuration.
+                                              running with its configuration, and a write in progress when ``hresetn`` falls is
+                                              done whole or not at all.
    ===========  ============================  =======================================================================================
 
-Every flip-flop outside the synchronizers is reset synchronously, because the ASAP7 scan flip-flop has no asynchronous
-reset, so both clocks must run while a reset is released. The synchronous resets last at least three ``clk`` cycles and two
-``hclk`` cycles after the release. A sequence from power-up is:
+Every flip-flop outside the synchronizers that has a reset is reset synchronously, because the ASAP7 scan flip-flop has
+no asynchronous reset, so both clocks must run while a reset is released. The synchronous resets last at least three
+``clk`` cycles and two ``hclk`` cycles after the release. A sequence from power-up is:
 
 1. Start ``clk`` and ``hclk``, and hold ``test_mode`` and ``scan_en`` low.
 2. Assert ``rst_n`` and ``hresetn`` for at least their minimum lengths.

@@ -68,12 +68,16 @@ Outcomes
    address not in the register map                           ERROR
    write to a read-only register                             ERROR, nothing written
    any transfer while the core is in reset (``rst_n`` low,   ERROR; a transfer that is in progress when the core reset starts
-   or its synchronized copy in the ``hclk`` domain active)   also ends with ERROR, and whether its write happened is free
+   or its synchronized copy in the ``hclk`` domain active)   also ends with ERROR, and whether its write happened is free. A
+                                                             read that completes at the first ``hclk`` edge after
+                                                             ``rst_n`` falls may instead end OKAY with the value read
    transfer in the two or three ``hclk`` cycles after        ERROR, or OKAY after wait states; either is allowed
    ``rst_n`` rises
    transfer in the first ``hclk`` cycle after ``hresetn``    OKAY after wait states, never lost
    rises
-   transfer while ``hresetn`` is low                         none: ``hreadyout`` is high, ``hresp`` low
+   transfer while ``hresetn`` is low                         none: ``hreadyout`` is high, ``hresp`` low. A write in progress
+                                                             when ``hresetn`` falls is done whole or not at all, and which
+                                                             of the two is free
    back-to-back transfers (next address phase during the     each completes in order; a read after a write to the same
    data phase of the last)                                   register returns the written value for registers that read back
                                                              what was written

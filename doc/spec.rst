@@ -398,8 +398,8 @@ The design is one flat level, so flat timing across a hierarchy does not apply t
 Resets
 ------
 
-All flip-flops use synchronous reset, because the ASAP7 scan flip-flop has no asynchronous reset. The exceptions are the reset
-synchronizers, which assert at once and release through their stages, and which ``test_mode`` bypasses.
+All flip-flops that are reset use synchronous reset, because the ASAP7 scan flip-flop has no asynchronous reset. The exceptions
+are the reset synchronizers, which assert at once and release through their stages, and which ``test_mode`` bypasses.
 
 .. table:: Resets
 
@@ -409,9 +409,11 @@ synchronizers, which assert at once and release through their stages, and which 
    ``rst_n``    Returns the canceller to its reset configuration (bypass, taps zero, D zero, NCO word zero, adaptation off)
                 and empties the history, capture and correlation state by marking them unwritten. Resets the main-clock end of
                 the handshake at once, and through a two-stage synchronizer the bus end of it. AHB transfers get the ERROR
-                response while the core is in reset, and a transfer in progress when it starts ends with ERROR.
+                response while the core is in reset, and a transfer in progress when it starts ends with ERROR, except
+                that a read completing at the first ``hclk`` edge after ``rst_n`` falls may end OKAY with its data.
    ``hresetn``  Resets the bus interface directly (it is synchronous to ``hclk``), and through a three-stage synchronizer the
-                main-clock end of the handshake. The canceller keeps running with its configuration.
+                main-clock end of the handshake. The canceller keeps running with its configuration, and a write in
+                progress when ``hresetn`` falls is done whole or not at all.
    ===========  ===========================================================================================================
 
 The bus interface leaves reset in the first ``hclk`` cycle with ``hresetn`` high, so it never misses the first transfer. It
@@ -420,8 +422,19 @@ inserts wait states until the main-clock end of the handshake is out of reset to
 ``hclk`` cycles; a transfer in that window gets either ERROR or OKAY after wait states (the outcome is free there), and every
 later one gets OKAY.
 
-Minimum lengths. The synchronizers assert asynchronously, so a reset reaches every flip-flop of both ends of the handshake at
-once, and the synchronous resets then last at least three ``clk`` cycles and two ``hclk`` cycles after the release. Every
+Reset entry. The synchronizers assert asynchronously, so their outputs reach the synchronously reset flip-flops behind them at
+different times, and two flip-flops can take the same reset at edges one apart. Inside the core this is harmless, because every
+flip-flop that a synchronizer clears stays in reset for several more edges, and the words and macro contents that are not reset
+are taken as unknown after a reset, as at power-up. The handshake is different, because its decisions act on state that the reset
+does not clear. The main-clock end writes configuration registers, which ``hresetn`` leaves alone, and the bus end answers the
+master. Each of these decisions is therefore taken in one flip-flop. At the main-clock end, ``sampled`` is high for the one cycle
+of an access and alone decides that it is made, and ``bus_ack`` alone decides its acknowledge. The transfer words, read data and
+error loaded under them have no reset, so they are taken whole and stay held while the bus end may still read them. At the bus
+end, ``hreadyout`` alone decides whether a write completes against the synchronized core reset. A read is decided by
+``hreadyout`` and every ``hrdata`` flip-flop together, so it takes a copy of the synchronized core reset retimed by one ``hclk``
+flip-flop, which is why a read completing at the first ``hclk`` edge after ``rst_n`` falls can still end OKAY.
+
+Minimum lengths. The synchronous resets last at least three ``clk`` cycles and two ``hclk`` cycles after the release. Every
 pipeline in the design clears in one cycle of its synchronous reset, and each clock gate opens in the cycle its reset is asserted,
 because the gate wrapper ORs the reset into the enable. ``rst_n`` must be low for at least two ``clk`` periods (1.36 ns), enough
 for the asynchronous clear of the synchronizer flip-flops at every corner with margin. ``hresetn`` must be low at one rising edge
