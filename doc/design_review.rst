@@ -46,8 +46,8 @@ test or run named in its row passes. The release notes list what stays open at e
           a macro's 8.26 um M4 bars, and one strap              and a floorplan check that every macro's bars cross
           gives about 4% drop.                                  two straps of each net.
    R7     Replay with R scaled by 1 - lambda is       medium    The first writeback after reset or a clear stores     model check ``r7``; bench run ``converge``
-          wrong until R reaches steady state: from              R = S times 2^m, and the replay count follows from
-          reset at m = 4 the tap overshoots to 1.72             ``LANES``.
+          wrong until R reaches steady state: from              R = S times 2^m, and the replay covers the solves
+          reset at m = 4 the tap overshoots to 1.72             whose taps applied after the capture began.
           times its value.
    R8     A write of D, NCO word or order cleared     medium    Such a write takes effect at the next capture         bench run ``review`` (case ``midwrite``)
           the state in mid-pass, a solve saw zero               boundary and discards the pass, the solve and the

@@ -210,7 +210,7 @@ the lanes read the other set. Capture c is recorded if all of these hold at its 
 * ``ADAPT`` is set;
 * ``256c - D >= G``, where G is the first good reference index: 0 after the core reset, and ``2t + 11`` after a write of
   ``NCO_FCW`` or a change of ``ORDER`` that first applies to transmit sample t;
-* the lanes can take it when it ends (see `Lane schedule`_).
+* the lanes can take it when it ends (see `Lane schedule`_ and `Fewer lanes`_).
 
 A recorded capture c is processed by the lanes during capture c + 1 and solved during capture c + 2, and its taps apply at
 boundary c + 3. With fewer than six lanes, see `Fewer lanes`_. Boundary 0 has no apply edge, so capture 0 is never recorded and
@@ -240,8 +240,8 @@ A round reads the capture once, one sample per cycle, for 256 cycles. The captur
 before it from a local delay line, and the four residuals to every lane. Lane l in round m computes entry ``m * LANES + l`` for
 ``m < MR = ceil(36 / LANES)`` (an R entry, if below 36) and entry ``36 + (m - MR) * LANES + l`` for
 ``MR <= m < MR + ceil(32 / LANES)`` (a cross-correlation entry, if below 68). With six lanes this is 6 + 6 = 12 rounds, 3,072
-cycles, exactly one capture, so every capture can be processed. The pass of capture c starts in the cycle after the last write of
-capture c.
+cycles, one capture at 12 cycles a sample, so every capture can be processed. The pass of capture c starts in the cycle after the
+last write of capture c.
 
 Each lane has one complex multiplier in two pipeline stages and registered real and imaginary products. Each 44-bit
 accumulator adds, holds or loads its product every cycle. The writeback register samples it in the cycle after its last add of a
@@ -291,9 +291,10 @@ Applying step ``sigma * 2^e`` (sigma = +1 or -1) to coordinate p with shift s is
    imaginary coordinate (p = 2k+1): rho[j].re = rho[j].re + sigma * colshift(k, s)[j].im
                                     rho[j].im = rho[j].im - sigma * colshift(k, s)[j].re
 
-**Replay.** The captures recorded meanwhile did not see the newest solves, so before its own iterations the solver applies every
-logged step of the last ``NR`` solves of this branch to rho, the older solve first and each in logged order, with shift
-``s = 12 + m - e`` (R scaled by 1 - lambda = 2^-m). ``NR`` is 2 with six or more lanes and 1 with fewer. A clear empties the log.
+**Replay.** A capture did not see the solves whose taps applied after its boundary, so before its own iterations the solver
+applies every logged step of those ``NR`` solves of this branch to rho, the older solve first and each in logged order, with shift
+``s = 12 + m - e`` (R scaled by 1 - lambda = 2^-m). ``NR`` is 2 with six or more lanes, and `Fewer lanes`_ gives it otherwise. A
+clear empties the log.
 
 **Iterations.** The exponent starts at ``e = 11`` (half a tap unit). Up to 8 updates are made:
 
@@ -365,9 +366,19 @@ clears it before the next boundary change nothing, unlike a change of ``ORDER`` 
 Fewer lanes
 -----------
 
-With fewer than six lanes a pass takes ``P = ceil(256 * rounds / 3072)`` capture periods. A capture that ends while the lanes are
-busy is dropped, and the next capture is recorded into the same set. A recorded capture c is solved after its pass, and its taps
-apply at boundary ``c + P + 2``. The planned and frozen count is six lanes (see `Size`_).
+A pass takes ``256 * ROUNDS`` cycles, where ``ROUNDS = ceil(36 / LANES) + ceil(32 / LANES)`` (34 with two lanes). The lanes take
+a capture that ends at apply edge ``A_k`` if at least ``256 * ROUNDS`` cycles have passed since the apply edge that ended the
+capture of the last pass, or if a clear has ended that pass. Otherwise the capture is dropped, and the next capture is recorded
+into the same set.
+
+Let c' be the first capture after a recorded capture c that the lanes can take. The solve of c starts once its pass has written
+back and ``A_(c'+1)`` has passed, and its taps apply at boundary ``c' + 2``. Its replay covers the solves whose taps applied after
+boundary c, which are two (``NR`` = 2) when capture c - 1 was processed too, and one otherwise.
+
+With receive samples s cycles apart the lanes take every P-th capture, ``P = ceil(ROUNDS / s)``. The taps of capture c then apply
+at boundary ``c + P + 2``, and ``NR`` is 2 for P = 1 and 1 for larger P. Six lanes have P = 1 at every spacing. Two lanes have
+P = 3 from 12 to 16 cycles, P = 2 from 17 to 33 cycles and P = 1 from 34 cycles on. The planned and frozen count is six lanes
+(see `Size`_).
 
 Configuration changes
 =====================
