@@ -124,3 +124,6 @@ include tools/views.mk
 include tools/eco_bench.mk
 include tools/abstract.mk
 include tools/release_equivalence.mk
+ifeq ($(RELEASE),1.3)
+include tools/mend_bench.mk
+endif
