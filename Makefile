@@ -327,6 +327,10 @@ $(BUILD)/design.json: $(MEND_SRC)/.patched scripts/eco_design.py
 	$(PYTHON) scripts/eco_design.py $(MEND_SRC) $@
 
 mend-source: $(BUILD)/design.json
+
+# the model's own checks on the 1.3 copy, its cases included
+mend-model: $(BUILD)/design.json
+	$(MAKE) -C $(MEND_SRC)/model check
 endif
 
 # the 1.2 copy of the 1.1 function, whose bench and cases must be those of 1.1 but for added models of kit cells
@@ -398,6 +402,11 @@ test:
 	$(MAKE) RELEASE=1.2.1 equivalence
 	$(MAKE) RELEASE=1.2.1 build/thc-1.2.1/views/thc.lef abstract-pins abstract-readback abstract-readback-bad
 	$(MAKE) RELEASE=1.2.2 eco route-gate netlist-same
+	$(MAKE) RELEASE=1.3 mend-source mend-model
+	signoff run signoff/thc-1.3.toml --only lock,design,bench --out build/signoff/test-1.3
+	$(MAKE) RELEASE=1.3 $(MEND_TESTS)
+	$(MAKE) RELEASE=1.3 eco route-gate
+	$(MAKE) RELEASE=1.3 equivalence
 
 # the whole sign-off of one release from the committed files: the layout to GDS, the sign-off command in every mode
 # and corner, and the project's own checks of what the command does not measure
@@ -418,6 +427,11 @@ RELEASE_CHECKS_1.2.2 = interp-assert-bad harmonic-assert-bad netlist-same abstra
     grid-changes-bad rail-ends rail-ends-bad drc-coverage drc-coverage-bad \
     abstract-readback abstract-readback-bad readback-timing readback-timing-bad sdc-replay sdc-replay-bad
 RELEASE_CHECKS_ON_1.2_1.2.2 = bench-same-bad equivalence-1.1 equivalence-1.1-bad
+# release 1.3 is a new layout of the mended function with the abstract of 1.2.1, and each mend's bench must pass on it
+# and fail on the 1.2 RTL
+MEND_TESTS = reset-skew reset-skew-before bench-lanes2 bench-lanes2-before history-paced history-paced-before
+RELEASE_CHECKS_1.3 = interp-assert-bad harmonic-assert-bad mend-model $(MEND_TESTS) abstract-same abstract-pins \
+    abstract-readback abstract-readback-bad readback-timing readback-timing-bad sdc-replay sdc-replay-bad
 RELEASE_CHECKS_ON_1.2.1_1.2.2 = route-gate eco-hold-select-bad eco-hold-select-start-bad eco-hold-select-tree-bad \
     eco-hold-check-bad
 
@@ -446,9 +460,15 @@ signoff-1.1:
 	$(MAKE) RELEASE=1.0 gds views eco-source
 	$(MAKE) RELEASE=1.1 whole-signoff
 
-# release 1.2.2, the newest: the 1.2 layout, the hold ECO of 1.2.1 and the grid ECO on it, and views read back in a
-# parent
+# release 1.3, the newest: a new layout of the mended function, and views read back in a parent
 signoff:
+	$(MAKE) RELEASE=1.2 power-source
+	$(MAKE) RELEASE=1.3 mend-source
+	$(MAKE) RELEASE=1.3 whole-signoff
+
+# release 1.2.2 as it was signed off: the 1.2 layout, the hold ECO of 1.2.1 and the grid ECO on it, and views read back
+# in a parent
+signoff-1.2.2:
 	$(MAKE) RELEASE=1.2 power-source
 	$(MAKE) RELEASE=1.2 eco
 	$(MAKE) RELEASE=1.2.1 eco build/thc-1.2.1/stages/hints.lec
@@ -535,5 +555,5 @@ clean:
 
 
 .PHONY: abstract-same netlist-same grid-changes-bad grid-clock-bad rail-ends rail-ends-bad drc-coverage drc-coverage-bad
-.PHONY: whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.2.1 abstract-pins power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
+.PHONY: mend-source mend-model signoff-1.2.2 whole-signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.2.1 abstract-pins power-source bench-same-bad power-lef power-breakdown eco-source eco-1.1 eco-lef eco-clock-bad eco-except eco-except-bad
 .PHONY: views views-check views-check-bad views-commit all synth floorplan scan pdn place stitch cts grt route eco gds route-gate route-gate-bad early check-floorplan check-floorplan-bad picture validate model bench mutants docs docs-bad test ci signoff clean

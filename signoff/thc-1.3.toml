@@ -39,15 +39,23 @@ reason = "the slave ignores burst and protection types and starts a transfer on 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_rst_core.stage"]
 modes = ["func"]
-reason = "asynchronous core reset, released through a three-stage synchronizer into clk (u_rst_core) and a two-stage one into hclk (u_rst_core_h)"
+reason = "asynchronous core reset into clk, taken only at the set pins of the three stages of u_rst_core and released through them. rst_core asserts at any time against clk, and every flip-flop it clears stays in reset for at least four more clk edges, so flip-flops that take it an edge apart all end at their reset values. Through rst_bus it reaches the main end of the handshake, where sampled alone decides an access and bus_ack alone its acknowledge, and the words loaded under them have no reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core_h.stage"]
+modes = ["func"]
+reason = "asynchronous core reset into hclk, taken only at the set pins of the two stages of u_rst_core_h and released through them. core_rst_h asserts at any time against hclk, so each response decision samples it in one flip-flop (hresp, bus_req and the hreadyout of a write), and a read completes on core_rst_q, its copy retimed by one hclk flip-flop, for hreadyout and hrdata alike"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_rst_fabric.stage"]
 modes = ["func"]
-reason = "the fabric reset is synchronous to hclk and reaches the clk end of the handshake only through the three-stage synchronizer u_rst_fabric"
+reason = "the fabric reset is synchronous to hclk and reaches clk only at the set pins of the three stages of u_rst_fabric, which release it. rst_fabric asserts at any time against clk and clears only the main end of the handshake, where sampled alone decides an access and bus_ack alone its acknowledge, and the words loaded under them have no reset, so a write in progress is done whole or not at all"
 
 [[crossing]]
 scheme = "synchroniser"
