@@ -155,10 +155,17 @@ not from the most recent write. A read of a negative index gives zero.
 
 The history holds 1,024 samples in four fakeram7_256x32 macros (address bits [9:8] select the macro, the word holds the real part
 in bits [15:0] and the imaginary part in [31:16]). The decimator output is held in a register and written in a fixed slot of the
-receive cycle counter that no read uses, so a write and a read never meet in one macro. For this to hold, sample ``r[n - D]``
-must be written before the read for receive sample n, which happens after receive sample n - 1 arrives. The transmit stream must
-therefore lead the receive stream by enough: ``r[j]`` is written at most 96 cycles after ``tx_valid`` of transmit sample
-``floor(j / 2)``, and is readable from then until it is overwritten 1,024 reference samples later.
+receive cycle counter that no read uses, so a write and a read never meet in one macro. The counter runs on between receive
+samples, and ``r[j]`` is written at most 96 cycles after ``tx_valid`` of transmit sample ``floor(j / 2)``.
+
+The line entry for receive sample n (``r[n - D]``, or ``r[n - D - 1]`` and ``r[n - D]`` after a step down) is read two cycles
+after receive sample n - 1 arrives, and the estimate is formed from the line in the following cycles. Sample n - 1 can arrive
+before that entry is written. When the history write of an entry that the read took lands later, but before sample n arrives,
+the read is repeated in the cycle after the write without moving the line, and the estimate is formed again 10 cycles after the
+write. The write is matched on the reference index modulo 2,048, so the write that overwrites the entry 1,024 reference samples
+later is not taken for it. Under the 120-cycle rule of the interface specification (*Stream timing*), the repeated estimate is
+ready at least 14 cycles before sample n is sampled. An entry is readable from its write until it is overwritten, which must not
+happen before its receive sample arrives.
 
 Reference line
 --------------
