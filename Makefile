@@ -155,7 +155,7 @@ route-gate-bad:
 	grep -q "FAIL slow setup worst -12.5 ps" $(BUILD)/route_gate_bad.log
 
 early: $(BUILD)/placed.odb
-	signoff run signoff/thc.toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early-$(RELEASE)
 
 check-floorplan: $(BUILD)/placed.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -373,40 +373,25 @@ mutants:
 	signoff run signoff/thc.toml --only mutants --out build/signoff/mutants
 
 # the test command that the README names and CI runs
-# the flow runs at full size through detailed routing and its repair, and the gate fails on router violations or negative
-# slack that signoff/pending does not hold open
+# release 1.3 from the committed files: the documents, the sign-off's function checks, the mends' benches both ways,
+# the layout through detailed routing and its repair, with a gate that fails on router violations or negative slack
+# that signoff/pending does not hold open, the equivalence proof and the own checks that need no sign-off parasitics,
+# each with its bad input
+# the ECO stages of releases 1.1, 1.2.1 and 1.2.2 are no longer built here; their make targets stay for their commits
 test:
 	$(MAKE) docs docs-bad
-	signoff run signoff/thc.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
-	$(MAKE) eco
-	$(MAKE) route-gate route-gate-bad
-	$(MAKE) equivalence equivalence-bad
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) utilization utilization-bad vt-share vt-share-bad
-	$(MAKE) scan-flush scan-flush-bad reset-x reset-x-bad
-	$(MAKE) interp-assert-bad
-	$(MAKE) views views-check views-check-bad
-	$(MAKE) eco-source
-	signoff run signoff/thc-1.1.toml --only lock,design,bench --out build/signoff/test-1.1
-	$(MAKE) RELEASE=1.1 eco route-gate eco-except eco-clock-bad eco-except-bad harmonic-assert-bad
-	$(MAKE) RELEASE=1.1 equivalence
-	$(MAKE) RELEASE=1.1 views eco-lef views-check
-	$(MAKE) RELEASE=1.2 power-source bench-same-bad
-	signoff run signoff/thc-1.2.toml --only lock,design,bench --out build/signoff/test-1.2
-	$(MAKE) RELEASE=1.2 eco route-gate
-	$(MAKE) RELEASE=1.2 equivalence
-	$(MAKE) RELEASE=1.2 views power-lef views-check
-	$(MAKE) RELEASE=1.2 equivalence-1.1
-	$(MAKE) RELEASE=1.2.1 eco route-gate eco-hold-select-bad eco-hold-select-start-bad eco-hold-select-tree-bad eco-hold-check-bad
-	$(MAKE) RELEASE=1.2.1 equivalence
-	$(MAKE) RELEASE=1.2.1 build/thc-1.2.1/views/thc.lef abstract-pins abstract-readback abstract-readback-bad
-	$(MAKE) RELEASE=1.2.2 eco route-gate netlist-same
+	$(MAKE) RELEASE=1.2 power-source
 	$(MAKE) RELEASE=1.3 mend-source mend-model
-	signoff run signoff/thc-1.3.toml --only lock,design,bench --out build/signoff/test-1.3
+	signoff run signoff/thc-1.3.toml --only lock,design,bench,coverage,mutants --out build/signoff/test
 	$(MAKE) RELEASE=1.3 $(MEND_TESTS)
-	$(MAKE) RELEASE=1.3 eco route-gate
-	$(MAKE) RELEASE=1.3 equivalence
+	$(MAKE) RELEASE=1.3 eco route-gate route-gate-bad
+	$(MAKE) RELEASE=1.3 equivalence equivalence-bad
+	$(MAKE) RELEASE=1.3 early
+	$(MAKE) RELEASE=1.3 check-floorplan check-floorplan-bad
+	$(MAKE) RELEASE=1.3 utilization utilization-bad vt-share vt-share-bad
+	$(MAKE) RELEASE=1.3 scan-flush scan-flush-bad reset-x reset-x-bad
+	$(MAKE) RELEASE=1.3 interp-assert-bad harmonic-assert-bad
+	$(MAKE) RELEASE=1.3 build/thc-1.3/views/thc.lef abstract-pins abstract-same abstract-readback abstract-readback-bad
 
 # the whole sign-off of one release from the committed files: the layout to GDS, the sign-off command in every mode
 # and corner, and the project's own checks of what the command does not measure

@@ -12,8 +12,8 @@ clock stage and scan stitching of 1.0, the SRAM Liberty and the clock report of 
 the release 1.2.1 plan for reading the hand-off views back, against the integration notes, the constraints of both modes,
 the view-writing scripts and the committed 1.2 views. Findings G1 to G4 came from a review of the release 1.2.2 plan
 for mending the VSS grid by a metal-only ECO, against the grid and floorplan scripts, the earlier ECO stages, the 1.2.1
-configuration and the run records ir-1 and drc-seeds. Findings C1 and C2 came from a check of release 1.2.2 at its ports
-against the specification and the interface.
+configuration and the run records ir-1 and drc-seeds. Findings C1 to C5 came from a check of release 1.2.2 at its ports
+against the specification and the interface, at six lanes and at two.
 
 A model check is one of ``make -C model check``, a bench run one of the testbench's runs. A finding is closed when the
 test or run named in its row passes. The release notes list what stays open at each release.
@@ -191,4 +191,18 @@ test or run named in its row passes. The release notes list what stays open at e
           it, so the read ended OKAY with zero.                 ``hreadyout`` and ``hrdata`` alike, and the core end
                                                                 holds the read data through the reset, so the read
                                                                 ends OKAY with its data or with ERROR.
+   C3     With two, three or four lanes no tap        high      The counters hold ROUNDS - 1 (4 bits at six lanes).   ``thc_tb`` run ``lanes_update`` at two
+          update ever applied: the round counters of                                                                  lanes
+          the lane schedule were 4 bits wide against
+          34, 23 and 17 rounds, so a pass never
+          ended.
+   C4     Below six lanes, at receive spacings of 17  high      The solver starts once its pass has written back and  ``thc_tb`` run ``lanes_spacing`` at two
+          cycles and more, a pass read residuals                one apply edge with the lanes free has passed, as     lanes; model check
+          that the solve before it had not written,             *Fewer lanes* in the specification states for every
+          because the solver waited a fixed number              spacing.
+          of apply edges.
+   C5     A stream that keeps the 120-cycle rule but  high      A write that lands on an index that the last strobe   bench runs ``paused_stream``,
+          pauses, or a lower D, read r[n - D] before            round read reruns that round from the write slot.     ``delay_drop`` and ``paced_steps`` (also in
+          its write had landed, so the estimate used                                                                  ``review``)
+          an old sample.
    =====  ==========================================  ========  ====================================================  ===========================================

@@ -14,7 +14,7 @@ def main():
         "west": (x1, (y1 + y2) // 2, "E"),
         "east": (x2, (y1 + y2) // 2, "W"),
     }[edge]
-    pattern = re.compile(r"(- " + re.escape(pin) + r" \+ NET .*?\+ PLACED \( )-?\d+ -?\d+( \) )\w+", re.S)
+    pattern = re.compile(r"(- " + re.escape(pin) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )\w+", re.S)
     moved, count = pattern.subn(lambda match: f"{match.group(1)}{place[0]} {place[1]}{match.group(2)}{place[2]}", text, count=1)
     if count != 1:
         sys.exit(f"move_pin: no placed pin {pin} in {source}")
