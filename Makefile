@@ -34,6 +34,8 @@ VIEWS_FROM_SIGNOFF := 1
 export VIEWS_M9_CLEARANCE := 1
 VIEW_COPIES := thc.v
 SDC_PARASITICS = $(VIEW_PARASITICS)/parasitics
+# the abstract equals that of 1.2.1, so only the timing views are committed
+VIEWS_COMMITTED = $(filter %.lib,$(VIEW_FILES))
 else ifeq ($(RELEASE),1.2.2)
 # the routed 1.2.1 layout with the VSS rails east of the third capture macro column fed at their west end too, by a
 # metal-only ECO, and views written again from its sign-off's parasitics
@@ -306,6 +308,17 @@ doc/images/thc_units.png: $(BUILD)/placed.odb scripts/picture_units.tcl
 	    openroad -no_init -no_splash -gui -threads 1 -exit scripts/picture_units.tcl
 
 # the same picture of the 1.2 placement, whose macro gates sit beside the macros' clock pins
+doc/images/thc_units_1.3.png: build/thc-1.3/placed.odb scripts/picture_units.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 PICTURE_FILE=$@ RESULTS_DIR=build/thc-1.3 \
+	    openroad -no_init -no_splash -gui -threads 1 -exit scripts/picture_units.tcl
+
+doc/images/thc_routed_1.3.png: build/thc-1.3/final.odb scripts/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_WIDTH=640 RESULTS_DIR=build/thc-1.3 openroad -no_init -no_splash -gui -exit scripts/picture.tcl
+	cp build/thc-1.3/final.png $@
+	rm build/thc-1.3/final.png
+
 doc/images/thc_units_1.2.png: $(POWER_BUILD)/placed.odb scripts/picture_units.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 PICTURE_FILE=$@ RESULTS_DIR=$(POWER_BUILD) \

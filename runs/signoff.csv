@@ -79,3 +79,19 @@ thc-1.2.2,setup_slack_ns,0.017909
 thc-1.2.2,synth_cells,82775
 thc-1.2.2,timed_endpoints,75137
 thc-1.2.2,wire_length_um,553868
+thc-1.3,bench_rx_latency_cycles,4
+thc-1.3,bench_sample_cycles,12
+thc-1.3,bench_update_cycles,3072
+thc-1.3,cell_area_um2,14064.2
+thc-1.3,core_area_um2,29023.8
+thc-1.3,die_area_um2,30520.5
+thc-1.3,excepted_endpoints,609
+thc-1.3,exceptions,17
+thc-1.3,hold_slack_ns,0.008156
+thc-1.3,max_delays_ns,14.6571
+thc-1.3,period_ns,0.678168
+thc-1.3,power_mw,97.5139
+thc-1.3,setup_slack_ns,0.015333
+thc-1.3,synth_cells,82959
+thc-1.3,timed_endpoints,75162
+thc-1.3,wire_length_um,553403
