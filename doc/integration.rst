@@ -7,13 +7,14 @@ on the die edges (M4 on the west and east, M5 on the south and north), and its s
 The main clock ``clk`` (678.168 ps) enters at the southwest corner, and the 250 MHz AHB-Lite port on ``hclk`` sits on the
 south edge. The function behind the ports is given in the interface specification (*Pachino-THC interface*).
 
-Five releases share these pins. Release 1.1 is a functional ECO of the 1.0 layout, and release 1.2 is a new layout
+Six releases share these pins. Release 1.1 is a functional ECO of the 1.0 layout, and release 1.2 is a new layout
 of the 1.1 function in which each SRAM's clock runs only in the cycles that read or write it. Release 1.2.1 is the 1.2
 layout with one hold buffer added on the scan enable by ECO, and hand-off views written from the sign-off's own
 parasitics and read back in a parent. Release 1.2.2 is the 1.2.1 layout with part of its VSS grid mended by a
-metal-only ECO, with the netlist and abstract of 1.2.1. The five drop into the same place, with the same pins and
-supplies; their timing views, clock insertion and power differ as given below, and the 1.2.1 and 1.2.2 abstract leaves
-more room on M9 beside each supply strap.
+metal-only ECO, with the netlist and abstract of 1.2.1. Release 1.3 is a new layout of the 1.2 function with five RTL
+mends (the lane schedule below six lanes, the history read and two reset crossings), with the abstract of 1.2.1. The six
+drop into the same place, with the same pins and supplies; their timing views, clock insertion and power differ as given
+below, and the abstract of 1.2.1, 1.2.2 and 1.3 leaves more room on M9 beside each supply strap.
 
 The SRAMs have typical-only timing and power views, so every timing and power figure below that rests on them is an
 estimate. Each figure names the run or layout it was measured on.
@@ -52,6 +53,10 @@ Liberty views cannot state them (Bounded paths, below).
 parasitics of its own sign-off. Its abstract equals 1.2.1's byte for byte (``make RELEASE=1.2.2 abstract-same``), and
 so does ``thc.v`` (``netlist-same``). Its four Liberty views are in ``views-1.2.2/``, and its abstract is that of
 ``views-1.2.1/``.
+
+``make RELEASE=1.3 views`` writes those of release 1.3 into ``build/thc-1.3/views/`` in the same way, from the
+parasitics of its own sign-off. Its abstract equals 1.2.1's byte for byte (``make RELEASE=1.3 abstract-same``), and its
+four Liberty views are in ``views-1.3/``.
 
 .. table:: Views
 
@@ -204,10 +209,27 @@ that the sign-off extracted from it, early arrival at the earliest flip-flop and
 
 The Liberty views of 1.2.1 state these as their clock tree paths, within 0.9 ps at the slew that the BUFx4 gives.
 
+Release 1.3 is a new layout with a tree of its own, built as for 1.2. Its insertion, measured in the same way on the
+parasitics that the sign-off extracted from it (run record-1.3), is:
+
+.. table:: Insertion delay from the pin (ps, sign-off's parasitics, release 1.3)
+
+   =================================  ==============  ==============  ==============
+   sinks                              SS              TT              FF
+   =================================  ==============  ==============  ==============
+   ``clk``, 14,589 flip-flops         251.4 to 334.4  193.3 to 260.1  158.3 to 219.3
+   ``clk``, mean                      284.6           219.1           182.8
+   ``clk``, 65 clock gates            165.8 to 279.5  129.7 to 213.6  108.5 to 176.9
+   ``hclk``, 87 flip-flops            48.3 to 59.8    35.8 to 44.2    28.7 to 35.4
+   ``hclk``, mean                     54.0            39.9            32.1
+   =================================  ==============  ==============  ==============
+
+The Liberty views of 1.3 state the flip-flop range as their clock tree paths, within 0.9 ps.
+
 The input and output delays of the sample ports count from the mean clock arrival inside the block. The parent must
 therefore clock the registers on its side of these ports about one port register mean later than the edge at the ``clk``
-pin (about 290 ps at SS), or take the difference out of its own budgets. The same holds for ``hclk``, whose insertion is
-given above for 1.2.1.
+pin (about 285 ps at SS), or take the difference out of its own budgets. The same holds for ``hclk``, whose insertion is
+given above for 1.2.1 and 1.3.
 
 Port budgets
 ============
@@ -215,7 +237,7 @@ Port budgets
 The constraints give each port group its share of the clock period outside the block. The delays count from the mean
 clock arrival at the block's registers, so a parent that clocks its side of a port at the ``clk`` pin sets its delays
 relative to the edge at the pin plus that mean. The tables below are what a parent's constraints need, and the
-read-back of release 1.2.1 writes its parent's constraints from them alone.
+read-back writes its parent's constraints from them alone.
 
 .. table:: Clocks
 
@@ -233,13 +255,14 @@ read-back of release 1.2.1 writes its parent's constraints from them alone.
    =====  =====  =====  =====
    clock  SS     TT     FF
    =====  =====  =====  =====
-   clk    286.3  220.4  183.8
-   hclk   55.8   41.4   33.3
+   clk    284.6  219.1  182.8
+   hclk   54.0   39.9   32.1
    =====  =====  =====  =====
 
 The mean arrivals are in ps from the edge at the pin, over the rising-edge flip-flops of each clock, each midway between
-its early and late arrival, on the parasitics that the sign-off extracted from the layout of release 1.2.1 (run
-readback-1). Clock gates and SRAMs are not counted. Each clock pin is driven by a BUFx4_ASAP7_75t_L.
+its early and late arrival, on the parasitics that the sign-off extracted from the layout of release 1.3 (run
+record-1.3). Clock gates and SRAMs are not counted. Each clock pin is driven by a BUFx4_ASAP7_75t_L. For releases 1.2.1
+and 1.2.2 they are 286.3, 220.4 and 183.8 ps on ``clk`` and 55.8, 41.4 and 33.3 ps on ``hclk`` (readback-1).
 
 .. table:: Port drive
 
@@ -309,7 +332,8 @@ flip-flops. In scan shift both clocks run at 100 MHz, and every port has 3,000 p
 
 The clocks are asynchronous to each other. A path from a port on one clock to a register on the other is bounded
 instead of timed against a clock edge, and has no hold check. The resets end at synchronizers that take them
-asynchronously, and ``scan_en`` also reaches the 84 flip-flops of chain 16 and the clock gates on ``hclk``. Each bound
+asynchronously, and ``scan_en`` also reaches the flip-flops of chain 16 (84, and 85 in 1.3) and the clock gates on
+``hclk``. Each bound
 counts from the mean arrival of the port's own clock, as its input delay does.
 
 .. table:: Bounded paths
@@ -363,7 +387,7 @@ no asynchronous reset, so both clocks must run while a reset is released. The sy
 Scan
 ====
 
-The block has 17 scan chains of 14,648 flip-flops in all, stitched by placement. No chain mixes clocks. The reset
+The block has 17 scan chains of 14,648 flip-flops in all (14,653 in 1.3), stitched by placement. No chain mixes clocks. The reset
 synchronizers are not scanned, and ``test_mode`` bypasses them.
 
 .. table:: Scan chains (route-8 layout)
@@ -372,7 +396,7 @@ synchronizers are not scanned, and ``test_mode`` bypasses them.
    chains      clock  flip-flops  ports
    ==========  =====  ==========  ========================================
    0 to 15     clk    910 or 911  ``scan_in[0..15]``, ``scan_out[0..15]``
-   16          hclk   84          ``scan_in[16]``, ``scan_out[16]``
+   16          hclk   84 or 85    ``scan_in[16]``, ``scan_out[16]``
    ==========  =====  ==========  ========================================
 
 Chains 3, 7, 11 and 15 hold 911 flip-flops and the other chains on ``clk`` hold 910. Release 1.2 has chains of the same
@@ -380,7 +404,9 @@ lengths on the same pins, each starting and ending at the flip-flops nearest its
 ``build/thc-1.2/chains.txt``; the scan flush passed on all of them. The order of every chain is in
 ``chains.txt``, which the scan stitching writes next to the layout. ``scan_en`` high shifts every chain, and the clock gates
 open on it. Shift is timed at 100 MHz on both clocks, where sign-off run signoff-6 found +394.0 ps of setup slack at SS.
-The scan flush bench passed on all 17 chains of the same layout.
+The scan flush bench passed on all 17 chains of the same layout. In release 1.3 the odd chains on ``clk`` hold 911
+flip-flops and the even ones 910, and chain 16 holds 85, one more for the copy of the core reset that a read completes
+on; the scan flush passed on all 17 on the layout of record-1.3.
 
 Up to release 1.2 the shift constraints hold ``scan_en`` high, so its own paths are not timed. From 1.2.1 it is a tester
 input on ``clk`` with 3,000 ps late and 0 ps early after the mean clock arrival, like the scan data, and its path into
@@ -388,7 +414,10 @@ chain 16 and the gates on ``hclk`` is bounded to one shift period (10,000 ps aft
 hold check (Port budgets). On the 1.2 layout it missed hold at FF by 11.8 ps at two flip-flops of the steering next to
 the pin; the hold buffer of release 1.2.1 lifts them to +28.6 ps (run eco-2). In 1.2.1 shift has +439.5 ps of setup
 slack at SS and +7.4 ps of hold at FF, both on register paths; ``scan_en`` itself has +5,512.9 ps of setup into the
-``clk`` registers and +6,608.1 ps inside its bound at SS.
+``clk`` registers and +6,608.1 ps inside its bound at SS. Release 1.3 mends the same hold in its layout: after the
+global route, a session under the shift constraints puts a delay cell in front of each scan enable net whose endpoints
+miss 25 ps of hold at FF. In the 1.3 layout every endpoint had 39.1 ps there, so none was added, and the sign-off found
++420.0 ps of shift setup at SS and +8.2 ps of hold at FF, both on register paths (layout-1.3).
 
 Power
 =====
@@ -452,6 +481,24 @@ sign-off, which leaves the parent's grid at least 0.5% of the 2% on each rail.
 
 The worst point on VDD lies at (70.0, 109.4) um and on VSS at (70.3, 122.6) um, both at the west end of the lane channel
 east of ``u_capture_ram[1]`` and ``[6]``, where the rails are fed from one side.
+
+Release 1.3 feeds the same rails at both ends from its grid stage (run layout-1.3), and its cells differ from 1.2.2's by
+the mends and a new placement.
+
+.. table:: Supply figures of release 1.3 at SS (0.63 V), record-1.3
+
+   ==============================================  ================  ================
+   figure                                          VDD               VSS
+   ==============================================  ================  ================
+   power at the workload                           97.5 mW           97.5 mW
+   current                                         155 mA            155 mA
+   static drop in the block, ideal supplies        8.49 mV (1.35%)   7.49 mV (1.19%)
+   limit                                           12.6 mV (2%)      12.6 mV (2%)
+   left to the parent's grid                       4.11 mV (0.65%)   5.11 mV (0.81%)
+   ==============================================  ================  ================
+
+The worst point on VDD lies at (140.2, 98.6) um, at a clock buffer of the sixth lane, and on VSS at (70.2, 120.4) um, at
+the west end of the lane channel east of ``u_capture_ram[1]`` and ``[6]``.
 
 Keep-outs
 =========

@@ -1,10 +1,67 @@
 Release notes
 =============
 
-``thc`` has five releases. Release 1.2.2 is the one for chip integration, and each later release was built from the
+``thc`` has six releases. Release 1.3 is the one for chip integration, and each later release was built from the
 committed files of the one before, either as a new layout or as an ECO on a routed database. No release is tagged in
 the repository, so each is named by its commit. The commits after a release add run records, documents and checks
 only. Every figure below names the run that gave it, and the run records are in ``runs/``.
+
+Release 1.3
+-----------
+
+Commit c43839e. The function of 1.2 with five RTL mends, in a new layout with the pins, outline and abstract of 1.2.1
+(runs rtl-3 and layout-1.3). The mends are one patch, ``eco/thc-1.3.patch``, applied to the 1.2 copy in
+``build/thc-1.3/src/``:
+
+* The round counters of the lane schedule hold ``ROUNDS - 1``, so two, three and four lanes adapt (4 bits at six
+  lanes, as before).
+* Below six lanes the solver starts once its pass has written back and one apply edge with the lanes free has passed,
+  which the specification's *Fewer lanes* states for every receive spacing.
+* A history write that lands on an index that the last strobe round read reruns that round, so every stream that keeps
+  the interface's 120-cycle rule gets ``r[n - D]``.
+* At the main end of the handshake ``sampled`` alone decides an access and ``bus_ack`` alone its acknowledge, and the
+  transfer words have no reset, so a write cut by ``hresetn`` lands whole or not at all.
+* A read completes on the core reset retimed by one ``hclk`` flip-flop, so it ends OKAY with its data or with ERROR.
+
+The C model takes a transmit strobe at the apply edge with the new order and NCO word, as the RTL does, and every case
+of 1.2 is unchanged. The bench gains three runs of the history read (run alone and inside ``review``), two runs at two
+lanes and a bench of resets that reach the handshake an edge apart. Each fails on the 1.2 RTL and passes on 1.3, and
+make runs them both ways (``tools/mend_bench.mk``).
+
+The netlist changes at six lanes, so the release is a new layout from the stock stages, with two additions that
+replace the ECOs of 1.2.1 and 1.2.2. The grid stage carries each of the 160 VSS rails of the lane channel east of
+``u_capture_ram[3]`` and ``[8]`` west over the strap at x = 115.86 um and joins it by the grid's own stack
+(``flow/rail_feed.tcl``), before any cell is placed. After the global route, a session under the shift constraints puts a
+delay cell in front of each scan enable net whose endpoints miss 25 ps of hold at the fast corner
+(``flow/shift_hold.tcl``). In this layout no endpoint missed it (39.1 ps at the global route), and no cell was added.
+The ECO stages of 1.1, 1.2.1 and 1.2.2 are no longer run by ``make test`` or ``make signoff``.
+
+Built by ``make signoff`` (or ``make RELEASE=1.2 power-source`` and ``make RELEASE=1.3 mend-source gds views``) into
+``build/thc-1.3``. Signed off by signoff-19 and release-1.3, both ``SIGNOFF PASS``.
+
+.. table:: Release 1.3 against release 1.2.2
+
+   ========================================  =========================  ===============================
+   figure                                    1.2.2 (signoff-18)         1.3 (signoff-19)
+   ========================================  =========================  ===============================
+   setup at SS / TT / FF (ps)                +17.9 / +161.9 / +197.5    +15.3 / +143.7 / +180.0
+   hold at SS / TT / FF (ps)                 +18.5 / +12.5 / +7.4       +15.6 / +13.6 / +8.2
+   shift setup at SS / TT / FF (ps)          +439.5 / +513.1 / +551.6   +420.0 / +504.0 / +550.5
+   static drop, VDD                          8.35 mV (1.32%)            8.49 mV (1.35%)
+   static drop, VSS                          7.33 mV (1.16%)            7.49 mV (1.19%)
+   power at SS (mW)                          97.824                     97.514
+   synthesized cells                         82,775                     82,959
+   placed cells                              93,717                     94,238
+   utilization routed                        67.0%                      67.1%
+   SLVT share of standard cells              19.8%                      19.4%
+   signal wire length (um)                   553,868                    553,403
+   coverage, lines / branches                99.5% / 99.3%              99.5% / 99.3%
+   mutants caught                            28 of 30, 15 of 20         28 of 30, 15 of 20
+   ========================================  =========================  ===============================
+
+Views: the abstract equals ``views-1.2.1/thc.lef`` (``make abstract-same`` and the sign-off's rebuilt check). The four
+Liberty views in ``views-1.3/`` are written from the parasitics of the 1.3 sign-off and corrected as in 1.2.1.
+Known weaknesses: F2 to F8, F11, T2, T4, T6, T7, T9, L1 to L4, L6, L7, X2, X3.
 
 Release 1.2.2
 -------------
@@ -27,7 +84,8 @@ grid is left at least 4.25 mV on each. Drc passed on 40 draws, which checked eve
 66 of the 73 windows that the ECO changed (drc-seeds-1.2.2). The worst point of each rail is now at the west end of the lane channel east of
 ``u_capture_ram[1]`` and ``[6]``, at a rail end fed from one side over 2.9 um (L2).
 
-Built by ``make signoff`` (or, after the 1.2.1 build, ``make RELEASE=1.2.2 eco gds views``) into ``build/thc-1.2.2``.
+Built at its commit by ``make signoff``, and since 1.3 by ``make signoff-1.2.2`` (or, after the 1.2.1 build,
+``make RELEASE=1.2.2 eco gds views``), into ``build/thc-1.2.2``.
 Signed off by signoff-18 (``make signoff`` on a clean clone of 06ef75d, 143.6 minutes beside other runs, make exited
 0, 31 checks passed and lock not applicable, since that clone sat outside the folder of the locked limits) and
 release-1.2.2 (``signoff run signoff/thc-1.2.2.toml --release`` from a clone beside them, 32 checks passed, lock
@@ -268,7 +326,8 @@ Known weaknesses
 ----------------
 
 Each item was read again against commit 59a9afe and is still true unless it names the release or commit that mended
-it. Each names the releases that it touches and the run that shows it.
+it. Each names the releases that it touches and the run that shows it. For release 1.3, F2, F11, L2, L3 and L4 were
+read again against commit c43839e.
 
 Function and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,8 +339,8 @@ F1
    ``clk``; its bad input leaves one macro on its gate and must be refuted. The gating rests on the testbench and on
    the two faults of the 1.2 configuration. Releases 1.2 and 1.2.1 (signoff-15, signoff-17).
 F2
-   Seven mutants of the default draw survive (10, 17, 90, 95, 97, 100, 102), and no legal stimulus was found for any
-   (mutants-2). 10, 100 and 90 show only under a core reset of one ``clk`` edge, which the interface forbids. 17
+   Seven mutants of the default draw survive (10, 17, 90, 95, 97, 100, 102), the same seven on 1.3 (record-1.3), and
+   no legal stimulus was found for any (mutants-2). 10, 100 and 90 show only under a core reset of one ``clk`` edge, which the interface forbids. 17
    (inverted clock on the lane 2 sum gate) loads the same value half a cycle early and was judged in zero delay only.
    95, 97 and 102 were argued to change no output, without a proof, since the sign-off's proofs of them ended undecided
    with the macros' read data taken as free. Every release (signoff-17 lists the same seven).
@@ -317,6 +376,14 @@ F10
    The hold ECO's selection refuses an endpoint that is not on the scan enable's tree, or whose worst hold starts
    elsewhere, and no bad input showed either refusal at 59a9afe. Mended after 1.2.1 by two bad inputs in the test
    command, ``eco-hold-select-tree-bad`` and ``eco-hold-select-start-bad``; release 1.2.1 itself is unchanged.
+F11
+   The tests of the 1.3 mends leave parts unreached (rtl-3). The reset skew bench simulates only its named cuts, at
+   one phase of ``hclk`` against ``clk``, with no metastability, and a write replayed by an early ``bus_ack`` has no
+   test. The history rerun of the first entry of a delay step down is never reached, only that of the second, and no
+   case comes near an overwrite of ``r[n - D]`` before sample n, which the mended read no longer tolerates and the
+   interface forbids. No assertion checks that a solve with fewer lanes ends before the apply edge of its taps. At two
+   lanes only ``lanes_update``, ``lanes_spacing`` and ``ahb`` run, and three, four, five, seven and eight lanes run no
+   bench. Release 1.3.
 
 Timing and views
 ~~~~~~~~~~~~~~~~
@@ -379,20 +446,21 @@ L2
    feeds 158 of them at both ends by a metal-only ECO (eco-3, 1.16% on VSS in signoff-18). Two sites under clock wires,
    at y = 73.44 and 157.14 um, stay fed from the east. Every rail end beside a macro column is still fed from one side
    where the strap beyond it lies under the macro or its halo: 219 VSS and 214 VDD ends over 3.4 um, up to 5.2 um, and
-   the worst point of each rail lies at such an end (eco-3). The mend for the next layout is to run the rows and rails
-   through the halos to the macro edge and to check in the grid stage that no cell is more than 3.4 um of rail from a
-   via stack. Every release.
+   the worst point of each rail lies at such an end (eco-3). Release 1.3 feeds all 160 in its grid stage, before
+   placement (layout-1.3), and its worst points lie at such ends too: 8.49 mV on VDD at (140.24, 98.55) and 7.49 mV on
+   VSS at (70.23, 120.42) (record-1.3). The mend for a later layout is to run the rows and rails through the halos to the
+   macro edge and to check in the grid stage that no cell is more than 3.4 um of rail from a via stack. Every release.
 L3
    IR drop is static, with the M9 pins as ideal supplies. It leaves 1.3 mV of the 2% limit on VDD to the parent's grid
-   in 1.0 and 1.1, 1.8 mV on VSS in 1.2 and 1.2.1 (signoff-17, 10.77 mV of 12.6 mV), and 4.25 mV on VDD in 1.2.2
-   (signoff-18, 8.35 mV).
+   in 1.0 and 1.1, 1.8 mV on VSS in 1.2 and 1.2.1 (signoff-17, 10.77 mV of 12.6 mV), 4.25 mV on VDD in 1.2.2
+   (signoff-18, 8.35 mV), and 4.11 mV on VDD in 1.3 (record-1.3, 8.49 mV).
 L4
    The drc check judges 64 of the die's 320 windows a draw, and markers in the 13 to 17 rules that the kit's stock blocks
    break too (51,482 in signoff-18) are not judged. Four more draws passed on the GDS of 1.0, whose windows were not
    kept, and four on the GDS of 1.2.1, which together checked 197 distinct windows (``runs/drc-seeds.rst``). On the GDS
    of 1.2.2, 40 draws passed and checked 283 windows. 66 of the 73 windows that the grid ECO changed were checked, and
-   7 never were, each mostly over a macro and holding only wires of rerouted nets (``runs/drc-seeds-1.2.2.rst``). Every
-   release.
+   7 never were, each mostly over a macro and holding only wires of rerouted nets (``runs/drc-seeds-1.2.2.rst``). The
+   new layout of 1.3 was judged on the default draw alone. Every release.
 L5
    The frozen check of 1.1 refuses fill cells as exceptions, since removed fill is no placement change to it, so the
    five fill cells that the ECO took out under the new cells are listed in ``runs/eco-1.rst`` and the ECO's own list,
@@ -425,11 +493,13 @@ X3
 Building and checking
 ---------------------
 
-The make targets build release 1.0 unless ``RELEASE=1.1``, ``RELEASE=1.2``, ``RELEASE=1.2.1`` or ``RELEASE=1.2.2``
-is given, which takes the build folder ``build/thc-1.1``, ``build/thc-1.2``, ``build/thc-1.2.1`` or
-``build/thc-1.2.2``, the design file of that release's patched copy (1.2.1 and 1.2.2 take 1.2's) and its configuration
-in ``signoff/``. Each layout or ECO stage writes its own
-database, so a stage can be run again alone.
+The make targets build release 1.0 unless ``RELEASE=1.1``, ``RELEASE=1.2``, ``RELEASE=1.2.1``, ``RELEASE=1.2.2`` or
+``RELEASE=1.3`` is given, which takes the build folder ``build/thc-1.1`` to ``build/thc-1.3``, the design file of that
+release's patched copy (1.2.1 and 1.2.2 take 1.2's) and its configuration in ``signoff/``. Each layout or ECO stage
+writes its own database, so a stage can be run again alone. ``make test`` and ``make signoff`` build release 1.3
+alone. The targets of the earlier releases stay for their commits: the 1.0 layout and sign-off were last run at
+f08c2ec (signoff-12), the ECO of 1.1 at db07cfd (signoff-13), the 1.2 layout at e41de18 (signoff-15), the hold ECO of
+1.2.1 at 59a9afe (signoff-17) and the grid ECO of 1.2.2 at 06ef75d (signoff-18), and none of them has been run since.
 
 .. list-table:: Make targets by release
    :header-rows: 1
@@ -470,11 +540,21 @@ database, so a stage can be run again alone.
    * - ``make signoff-1.2.1``
      - release 1.2.1 as released: the 1.2 layout, the hold ECO, ``signoff run signoff/thc-1.2.1.toml`` and every own
        check
-   * - ``make signoff``
-     - the newest release, 1.2.2: the 1.2 layout, both ECOs, the views, ``signoff run signoff/thc-1.2.2.toml`` and
+   * - ``make signoff-1.2.2``
+     - release 1.2.2 as released: the 1.2 layout, both ECOs, the views, ``signoff run signoff/thc-1.2.2.toml`` and
        every own check, the read-backs included
-   * - ``make views-commit``, ``make RELEASE=1.1 views-commit``, ``make RELEASE=1.2 views-commit``
-     - copy fresh views into ``views/``, ``views-1.1/`` or ``views-1.2/`` after a layout change
+   * - ``make RELEASE=1.3 mend-source mend-model``
+     - the 1.3 copy ``build/thc-1.3/src/`` of the 1.2 copy, its design file, and the model's checks on it
+   * - ``make RELEASE=1.3 reset-skew bench-lanes2 history-paced``
+     - the benches of the 1.3 mends on the 1.3 copy; each target with ``-before`` runs them on the 1.2 copy, where
+       every run must fail
+   * - ``make RELEASE=1.3 gds views``
+     - the 1.3 layout to GDS and its views from a parasitics-only sign-off run, in ``build/thc-1.3``
+   * - ``make signoff``
+     - the newest release, 1.3: the layout, the views, ``signoff run signoff/thc-1.3.toml`` and every own check, the
+       mends' benches and the read-backs included
+   * - ``make RELEASE=1.3 views-commit``
+     - copy fresh views into the release's folder (``views-1.3/``) after a layout change
    * - ``make docs docs-bad``
      - every document of ``doc/``, ``runs/`` and ``tools/`` parsed, a warning failing it, and a bad table refused
    * - ``make model``, ``make -C model check``
@@ -483,36 +563,25 @@ database, so a stage can be run again alone.
      - the pin tables of the integration reference
 
 The test command, ``make test``, which CI runs from ``.ci/run``, first parses every document (``make docs docs-bad``).
-It then runs ``signoff run signoff/thc.toml --only lock,design,bench,coverage,mutants``, the flow at full size through
-detailed routing and the ECO stage (``make eco``), the route gate, which fails on router violations or negative
-extracted slack that ``signoff/pending`` does not hold open, the equivalence check of the routed netlist against the
-RTL, ``signoff run --early`` on the placed DEF, the floorplan and scan target check, the utilization and SLVT share
-checks, the scan flush and the four-state reset check, the interpolator assertion's bad input, and the hand-off views
-with their check, each own check with its bad input. It then builds release 1.1: the patched copy,
-``signoff run signoff/thc-1.1.toml --only lock,design,bench``, the ECO with its route gate, clock wiring and exception
-checks, the harmonic generator's assertion test, the 1.1 equivalence check and the 1.1 views with their check. Then it
-builds release 1.2: the patched copy with the comparison of its bench and cases and its bad input,
-``signoff run signoff/thc-1.2.toml --only lock,design,bench``, the 1.2 layout through the ECO stage with its route
-gate, the 1.2 equivalence check, the 1.2 views with the abstract's comparison with ``views/thc.lef`` and the views
-check, and the proof of 1.2 against the 1.1 RTL. Last, for release 1.2.1, it runs the hold ECO with its route gate and
-the bad inputs of its selection and check, the equivalence of the ECO netlist, and the 1.2.1 abstract with its pin
-comparison and its read-back into a parent floorplan. Last, it runs the grid ECO of 1.2.2 with its route gate and
-compares its netlist with 1.2.1's. The read-back of the timing views needs the sign-off's parasitics, and the change
-list, the rail ends and the drc window count need the sign-off run, so they run in ``make signoff``.
+It then makes the 1.2 and 1.3 copies and runs the model's checks on the 1.3 copy, ``signoff run signoff/thc-1.3.toml
+--only lock,design,bench,coverage,mutants``, and the benches of the 1.3 mends on the 1.3 copy and, where each run must
+fail, on the 1.2 copy. It builds the 1.3 layout through detailed routing and the ECO stage, and runs the route gate,
+which fails on router violations or negative extracted slack that ``signoff/pending`` does not hold open, the
+equivalence check of the routed netlist against the 1.3 RTL, ``signoff run --early`` on the placed DEF, the floorplan
+and scan target check, the utilization and SLVT share checks, the scan flush and the four-state reset check, both
+assertion benches, and the abstract with its equality with 1.2.1's, its pin comparison and its read-back into a parent
+floorplan, each own check with its bad input. The read-back of the timing views needs the sign-off's parasitics, so it
+runs in ``make signoff``.
 
-``make signoff`` and the other whole sign-off targets build the release to GDS and views, run the sign-off command,
-and then the route gate, the utilization, SLVT share and clock tree checks at SS, TT and FF (judged on the sign-off's
-own parasitics, with the flow's figures beside them), the solver's timing at the 128x64 macro with the SRAM gate and
-chip enables, the hold into the macro inputs at FF, the netlist simulations, the equivalence check, the views check
-and the power breakdown (``build/*/power_breakdown.rst``), each with its bad inputs. For 1.1 they add the assertion
-test, the abstract's equality with 1.0's and the ECO's clock wiring and exception checks; for 1.2 the assertion tests,
-the abstract's equality with 1.0's, the bench comparison's bad input and the proof against the 1.1 RTL; for 1.2.1 the
-assertion tests, the ECO's selection and check bad inputs, the abstract's pin comparison with 1.0's, the abstract and
-timing read-backs and the replay of the constraints against the sign-off's endpoints, and the 1.2 checks of the bench
-and the proof against 1.1; for 1.2.2 the assertion tests, the equality of its netlist and abstract with 1.2.1's, the
-clock wiring comparison's bad input, the change list, the rail ends and the drc window count with their bad inputs,
-the read-backs and the replay, the 1.2 checks of the bench and the proof against 1.1, and the route gate and bad inputs
-of the 1.2.1 hold ECO that it starts from. Every step runs, and any failure fails the target. The own checks read the final DEF.
+``make signoff`` builds release 1.3 to GDS and views, runs the sign-off command, and then the route gate, the
+utilization, SLVT share and clock tree checks at SS, TT and FF (judged on the sign-off's own parasitics, with the
+flow's figures beside them), the solver's timing at the 128x64 macro with the SRAM gate and chip enables, the hold into
+the macro inputs at FF, the netlist simulations, the equivalence check, the views check, the assertion tests, the
+model's checks, the mends' benches both ways, the abstract's equality with 1.2.1's and its pin comparison, the abstract
+and timing read-backs, the replay of the constraints against the sign-off's endpoints and the power breakdown
+(``build/thc-1.3/power_breakdown.rst``), each with its bad inputs. Every step runs, and any failure fails the target.
+The own checks read the final DEF. The whole sign-off targets of the earlier releases run the checks of their own
+release, as they did at their commits.
 
 .. table:: Run times on a 15-core machine
 
