@@ -9,7 +9,7 @@ only. Every figure below names the run that gave it, and the run records are in 
 Release 1.3
 -----------
 
-Commit c43839e. The function of 1.2 with five RTL mends, in a new layout with the pins, outline and abstract of 1.2.1
+Commit 8861ea8. The function of 1.2 with five RTL mends, in a new layout with the pins, outline and abstract of 1.2.1
 (runs rtl-3 and layout-1.3). The mends are one patch, ``eco/thc-1.3.patch``, applied to the 1.2 copy in
 ``build/thc-1.3/src/``:
 
@@ -37,7 +37,11 @@ delay cell in front of each scan enable net whose endpoints miss 25 ps of hold a
 The ECO stages of 1.1, 1.2.1 and 1.2.2 are no longer run by ``make test`` or ``make signoff``.
 
 Built by ``make signoff`` (or ``make RELEASE=1.2 power-source`` and ``make RELEASE=1.3 mend-source gds views``) into
-``build/thc-1.3``. Signed off by signoff-19 and release-1.3, both ``SIGNOFF PASS``.
+``build/thc-1.3``. Signed off by signoff-19 (``make signoff`` on a clean clone of 8861ea8 beside the locked limits, 99.6
+minutes, make exited 0) and release-1.3 (``signoff run signoff/thc-1.3.toml --release`` on the same build, 29.8
+minutes), both ``SIGNOFF PASS`` with 31 checks, lock included. An earlier clean run of c43839e was stopped by hand while
+it wrote the views, since its timing read-back would have failed: the integration notes still gave the mean register
+arrival of 1.2.1, from which the read-back builds its parent's constraints (8861ea8 gives those of 1.3).
 
 .. table:: Release 1.3 against release 1.2.2
 
@@ -327,7 +331,7 @@ Known weaknesses
 
 Each item was read again against commit 59a9afe and is still true unless it names the release or commit that mended
 it. Each names the releases that it touches and the run that shows it. For release 1.3, F2, F11, L2, L3 and L4 were
-read again against commit c43839e.
+read again against commit 8861ea8.
 
 Function and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,8 +484,8 @@ X1
    intermediate netlists of both syntheses. Without them it ended undecided, and another synthesis version may change
    their format. Releases 1.1, 1.2 and 1.2.1 (1.2.1 takes the hints of 1.2).
 X2
-   The sign-off's rtl check passes, but 2,383 of its 44,825 compare points (2,384 of 44,810 in 1.0, 2,385 in 1.1) rest
-   on 20,000 random cycles rather than a proof. They are all products and sums behind the multipliers, whose upper bits
+   The sign-off's rtl check passes, but 2,383 of its 44,825 compare points (2,384 of 44,810 in 1.0, 2,385 in 1.1, and
+   2,378 of 44,840 in 1.3, signoff-19) rest on 20,000 random cycles rather than a proof. They are all products and sums behind the multipliers, whose upper bits
    its SAT sweep (conflict limit 3,000) cannot decide between the RTL's and the synthesized structure (rtl-1,
    signoff-8, signoff-17). The own equivalence check proves them (F8). Every release.
 X3
@@ -601,6 +605,8 @@ release, as they did at their commits.
    ``make signoff``       59a9afe     91.4        signoff-17, alone, release 1.2.1
    ``make test``          06ef75d     39.7        ci-6, with the 1.2.2 steps, beside signoff-18 and drc seeds
    ``make signoff``       06ef75d     143.6       signoff-18, release 1.2.2, beside drc seeds and ci-6
+   ``make test``          c43839e     12.3        ci-7, release 1.3 alone, beside the start of a whole sign-off
+   ``make signoff``       8861ea8     99.6        signoff-19, release 1.3, beside the release run for 30 minutes
    =====================  ==========  ==========  =====================================================
 
 Layout stages run on 8 threads and the equivalence on 4. Earlier whole sign-offs took 60 to 75 minutes and up to

@@ -59,7 +59,7 @@ Runs
    1.2, rail feed alone                        none          +11.1        shift hold fails at SS, TT and FF
    1.2, rail feed and hold step                1             +10.7        passes, setup +15.0 ps, hold +7.3 ps
    1.3 without the history mend                1             +8.8         passes, setup +14.5 ps, hold +7.8 ps
-   1.3 (commit c43839e)                        0             +10.9        passes, setup +15.3 ps, hold +8.2 ps
+   1.3 (commit 8861ea8)                        0             +10.9        passes, setup +15.3 ps, hold +8.2 ps
    ==========================================  ============  ===========  ==========================================
 
 Each run took 3.3 minutes from synthesis to the final database. The flow figures are on its own extraction, and the

@@ -60,3 +60,9 @@ signoff-18,2026-12-25,06ef75d,sign-off,93717,14044.8,186.62 x 155.52,67.0,17.9,0
 release-1.2.2,2026-12-25,06ef75d,sign-off release,93717,14044.8,186.62 x 155.52,67.0,17.9,0.0,84.4,7.4,0,0,"signoff run --release of signoff/thc-1.2.2.toml from a clone of 06ef75d beside the locked limits, on the build of signoff-18: SIGNOFF PASS, 32 checks passed, lock included; 38.1 min beside make test and drc seeds"
 ci-6,2026-12-25,06ef75d,test,93717,14044.8,186.62 x 155.52,67.0,14.5,0.0,,8.0,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 39.7 min beside the end of signoff-18, the release run and drc seeds, not alone; adds the grid ECO of 1.2.2 with its route gate and netlist comparison"
 drc-seeds-1.2.2,2026-12-25,64bbafd,sign-off drc,93717,14044.8,186.62 x 155.52,67.0,,,,,,0,"drc check with seeds 2 to 40 on the 1.2.2 GDS of the working build of 64bbafd (equal to signoff-18's by strmcmp), 64 of 320 windows each, all passing; with the default draw of signoff-18, 40 draws checked 283 windows and 66 of the 73 windows that the grid ECO changed; 7 never, all mostly over macros"
+rtl-3,2026-12-25,9019a1b,RTL,,,,,,,,,,,"the five mends of 1.3 on the 1.2 copy: write_skew and read_skew, lanes_update and lanes_spacing at two lanes, paused_stream, delay_drop and paced_steps each fail on the 1.2 RTL and pass on 1.3; lanes_spacing on the counters' mend alone (b432890) fails at spacings of 17 to 42 cycles with 35 writeback assertions"
+layout-1.3,2026-12-25,8861ea8,routing,94238,14064.2,186.62 x 155.52,67.1,10.9,0.0,,8.2,0,0,"new layout of 1.3 in 3.3 min on 8 threads: 160 VSS rails of the lane channel fed in the grid stage, scan enable hold step after the global route (0 cells; 1 on the 1.2 source, where shift hold missed by 16.1 ps at FF without it); flow extraction"
+record-1.3,2026-12-25,eb4d177+dirty,sign-off record,94238,14064.2,186.62 x 155.52,67.1,15.3,0.0,62.7,8.2,0,0,"signoff run --record of signoff/thc-1.3.toml on the working build (source of 9019a1b): every check passed but rebuilt, whose views were written beside it; 16 figures of thc-1.3 written to runs/signoff.csv (commit c43839e); drop 1.35% VDD, 1.19% VSS, 97.514 mW, mutants 28/30 and 15/20"
+ci-7,2026-12-25,c43839e,test,94238,14064.2,186.62 x 155.52,67.1,10.9,0.0,,8.2,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 12.3 min with release 1.3 alone (mends both ways, layout, route gate, proofs, abstract read-back), beside the start of a whole sign-off"
+signoff-19,2026-12-26,8861ea8,sign-off,94238,14064.2,186.62 x 155.52,67.1,15.3,0.0,62.7,8.2,0,0,"make signoff (release 1.3) on a clean clone beside the locked limits with an empty HOME: SIGNOFF PASS, 31 checks with lock, goals (97.514 mW, 1.35% drop), faults, rebuilt and record 18 of 18; every own check passed with its bad inputs, the mends' benches on 1.3 and failing on the 1.2 RTL, the read-backs; make exited 0; 99.6 min"
+release-1.3,2026-12-26,8861ea8,sign-off release,94238,14064.2,186.62 x 155.52,67.1,15.3,0.0,62.7,8.2,0,0,"signoff run --release of signoff/thc-1.3.toml on the build of signoff-19: SIGNOFF PASS, 31 checks passed, lock included; 29.8 min beside the end of signoff-19"
