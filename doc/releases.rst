@@ -464,7 +464,8 @@ L4
    kept, and four on the GDS of 1.2.1, which together checked 197 distinct windows (``runs/drc-seeds.rst``). On the GDS
    of 1.2.2, 40 draws passed and checked 283 windows. 66 of the 73 windows that the grid ECO changed were checked, and
    7 never were, each mostly over a macro and holding only wires of rerouted nets (``runs/drc-seeds-1.2.2.rst``). The
-   new layout of 1.3 was judged on the default draw alone. Every release.
+   new layout of 1.3 passed five draws, which checked 200 of the 320 windows (``runs/drc-seeds-1.3.rst``). Every
+   release.
 L5
    The frozen check of 1.1 refuses fill cells as exceptions, since removed fill is no placement change to it, so the
    five fill cells that the ECO took out under the new cells are listed in ``runs/eco-1.rst`` and the ECO's own list,

@@ -73,5 +73,5 @@ Unchecked
 
 The rail feed serves only the channel named by ``GRID_FEED_STRAP_X``. Every other rail end beside a macro column is
 still fed from one side (L2), and the worst points of both rails lie at such ends. The hold step was not shown to add a
-cell in the release layout, only on the 1.2 source and on the 1.3 source without the history mend. Drc was judged on the
-default draw of 64 windows alone.
+cell in the release layout, only on the 1.2 source and on the 1.3 source without the history mend. Drc was judged on
+five draws of 64 windows, 200 of the 320 in all (drc-seeds-1.3).

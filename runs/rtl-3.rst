@@ -130,7 +130,9 @@ Runs
 
 On the 1.3 copy, ``signoff run signoff/thc-1.3.toml --only design,bench`` passed design (14 of 14) and bench (16 of
 16) in Verilator, and ``make RELEASE=1.3 mend-model`` passed the model's checks with every case file unchanged. The
-bench of the 1.3 copy was not run whole on the 1.2 RTL, where its ``review`` run holds the three history runs.
+bench of the 1.3 copy was not run whole on the 1.2 RTL, where its ``review`` run holds the three history runs. The two
+two-lane runs also passed in Verilator (``-DTHC_LANES=2``) on the 1.3 copy of 8861ea8, whose bench the sign-off runs
+at six lanes only.
 
 Unchecked
 ---------

@@ -66,3 +66,5 @@ record-1.3,2026-12-25,eb4d177+dirty,sign-off record,94238,14064.2,186.62 x 155.5
 ci-7,2026-12-25,c43839e,test,94238,14064.2,186.62 x 155.52,67.1,10.9,0.0,,8.2,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 12.3 min with release 1.3 alone (mends both ways, layout, route gate, proofs, abstract read-back), beside the start of a whole sign-off"
 signoff-19,2026-12-26,8861ea8,sign-off,94238,14064.2,186.62 x 155.52,67.1,15.3,0.0,62.7,8.2,0,0,"make signoff (release 1.3) on a clean clone beside the locked limits with an empty HOME: SIGNOFF PASS, 31 checks with lock, goals (97.514 mW, 1.35% drop), faults, rebuilt and record 18 of 18; every own check passed with its bad inputs, the mends' benches on 1.3 and failing on the 1.2 RTL, the read-backs; make exited 0; 99.6 min"
 release-1.3,2026-12-26,8861ea8,sign-off release,94238,14064.2,186.62 x 155.52,67.1,15.3,0.0,62.7,8.2,0,0,"signoff run --release of signoff/thc-1.3.toml on the build of signoff-19: SIGNOFF PASS, 31 checks passed, lock included; 29.8 min beside the end of signoff-19"
+ci-8,2026-12-26,a1a4b59,test,94238,14064.2,186.62 x 155.52,67.1,10.9,0.0,,8.2,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 15.4 min beside four drc draws"
+drc-seeds-1.3,2026-12-26,8861ea8,sign-off drc,94238,14064.2,186.62 x 155.52,67.1,,,,,,0,"drc check with seeds 2 to 5 on the 1.3 GDS of signoff-19, 64 of 320 windows each, all passing; with the default draw 200 distinct windows checked, 120 never"

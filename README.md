@@ -43,7 +43,7 @@ unless the row names another run. Figures that rest on the SRAMs' typical-only v
 | receive latency | at most 6 cycles | 4 | signoff-19 |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.3% of branches | signoff-19 |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 15 of 20 | signoff-19 |
-| router and drc violations | none | 0 and 0, drc on the default draw of 64 windows | signoff-19 |
+| router and drc violations | none | 0 and 0; drc passed on 5 draws of 64 windows, which checked 200 of 320 | signoff-19, drc-seeds-1.3 |
 | Liberty views at SS and FF | handed off; the read-back allows 2 ps optimistic against flat timing | +0.62 ps at SS, +0.33 ps at FF at most | signoff-19 |
 | sign-off | `SIGNOFF PASS` at the frozen lane count | `SIGNOFF PASS` | signoff-19, release-1.3 |
 
