@@ -82,10 +82,11 @@ test or run named in its row passes. The release notes list what stays open at e
           old contents.
    R17    During a core reset alone, a slave that     medium    Wait states are only for the release of ``hresetn``.  bench runs ``reset_core`` and
           waits for the handshake hangs the bus; one            While the synchronized core reset is active the       ``reset_both``
-          that answers OKAY loses writes.                       slave answers ERROR, but a read completing at the
-                                                                first ``hclk`` edge after ``rst_n`` falls may end
-                                                                OKAY, and in the two or three ``hclk`` cycles after
-                                                                ``rst_n`` rises either answer is allowed.
+          that answers OKAY loses writes.                       slave answers ERROR, except at the reset's first
+                                                                ``hclk`` edges as the interface specification
+                                                                (*Transfer outcomes*) gives, and in the two or
+                                                                three ``hclk`` cycles after ``rst_n`` rises
+                                                                either answer is allowed.
    E1     Setting ``ADAPT`` again was to clear the    high      A boundary where ``ADAPT`` applies as 1 after 0 is    bench runs ``converge`` (cases
           adaptation at its boundary and discard the            handled as one with a delay step: the due solve       ``restart_m3`` and ``restart_m4``, gaps of
           solve due there. With a gap of one                    applies, then the clear. Only the next state of the   1, 2, 3 and 10 at m = 3 and 4) and

@@ -364,9 +364,9 @@ The two resets are independent, and each may be asserted alone, together with th
    ===========  ============================  =======================================================================================
    ``rst_n``    low for two ``clk`` periods   asynchronous, active low. Clears the canceller to bypass with taps zero, D zero and
                 (1.36 ns)                     adaptation off, through a three-stage synchronizer into ``clk`` and a two-stage one
-                                              into ``hclk``. AHB-Lite transfers end with ERROR while the core is in reset, but
-                                              a read that completes at the first ``hclk`` edge after ``rst_n`` falls may end
-                                              OKAY with its data.
+                                              into ``hclk``. AHB-Lite transfers end with ERROR while the core is in reset,
+                                              except at the reset's first ``hclk`` edges as the interface specification
+                                              (*Transfer outcomes*) gives.
    ``hresetn``  low at one rising edge of     synchronous to ``hclk``, active low. Resets the bus interface at once and the
                 ``hclk``                      ``clk`` end of the handshake through a three-stage synchronizer. The canceller keeps
                                               running with its configuration, and a write in progress when ``hresetn`` falls is

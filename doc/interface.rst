@@ -68,10 +68,13 @@ Outcomes
    ``hsize`` other than 2, or ``haddr[1:0]`` not zero        ERROR, nothing written
    address not in the register map                           ERROR
    write to a read-only register                             ERROR, nothing written
-   any transfer while the core is in reset (``rst_n`` low,   ERROR; a transfer that is in progress when the core reset starts
-   or its synchronized copy in the ``hclk`` domain active)   also ends with ERROR, and whether its write happened is free. A
-                                                             read that completes at the first ``hclk`` edge after
-                                                             ``rst_n`` falls may instead end OKAY with the value read
+   any transfer while the core is in reset (``rst_n`` low,   ERROR. A transfer in progress when the core reset starts also
+   or its synchronized copy in the ``hclk`` domain active)   ends with ERROR, and whether its write happened is free, except
+                                                             that it may end OKAY when ``hreadyout`` is sampled high at the
+                                                             first ``hclk`` edge after ``rst_n`` falls, and a read also at
+                                                             the second, with the value read. An edge that follows the
+                                                             fall by less than the reset synchronizer's set delay and a
+                                                             setup time may count as one before it
    transfer in the two or three ``hclk`` cycles after        ERROR, or OKAY after wait states; either is allowed
    ``rst_n`` rises
    transfer in the first ``hclk`` cycle after ``hresetn``    OKAY after wait states, never lost

@@ -429,7 +429,7 @@ are the reset synchronizers, which assert at once and release through their stag
                 and empties the history, capture and correlation state by marking them unwritten. Resets the main-clock end of
                 the handshake at once, and through a two-stage synchronizer the bus end of it. AHB transfers get the ERROR
                 response while the core is in reset, and a transfer in progress when it starts ends with ERROR, except
-                that a read completing at the first ``hclk`` edge after ``rst_n`` falls may end OKAY with its data.
+                at the reset's first ``hclk`` edges as the interface specification (*Transfer outcomes*) gives.
    ``hresetn``  Resets the bus interface directly (it is synchronous to ``hclk``), and through a three-stage synchronizer the
                 main-clock end of the handshake. The canceller keeps running with its configuration, and a write in
                 progress when ``hresetn`` falls is done whole or not at all.
@@ -451,7 +451,8 @@ of an access and alone decides that it is made, and ``bus_ack`` alone decides it
 error loaded under them have no reset, so they are taken whole and stay held while the bus end may still read them. At the bus
 end, ``hreadyout`` alone decides whether a write completes against the synchronized core reset. A read is decided by
 ``hreadyout`` and every ``hrdata`` flip-flop together, so it takes a copy of the synchronized core reset retimed by one ``hclk``
-flip-flop, which is why a read completing at the first ``hclk`` edge after ``rst_n`` falls can still end OKAY.
+flip-flop. That is why a read can still end OKAY with its data when ``hreadyout`` is sampled at the second ``hclk`` edge after
+``rst_n`` falls, and a write only at the first (interface specification, *Transfer outcomes*).
 
 Minimum lengths. The synchronous resets last at least three ``clk`` cycles and two ``hclk`` cycles after the release. Every
 pipeline in the design clears in one cycle of its synchronous reset, and each clock gate opens in the cycle its reset is asserted,
