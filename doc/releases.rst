@@ -609,6 +609,7 @@ release, as they did at their commits.
    ``make test``          c43839e     12.3        ci-7, release 1.3 alone, beside the start of a whole sign-off
    ``make signoff``       8861ea8     99.6        signoff-19, release 1.3, beside the release run for 30 minutes
    ``make test``          a1a4b59     15.4        ci-8, release 1.3 alone, beside four drc draws
+   ``make test``          29faff5     13.9        ci-9, release 1.3 alone, with nothing beside it
    =====================  ==========  ==========  =====================================================
 
 Layout stages run on 8 threads and the equivalence on 4. Earlier whole sign-offs took 60 to 75 minutes and up to

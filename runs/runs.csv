@@ -68,3 +68,4 @@ signoff-19,2026-12-26,8861ea8,sign-off,94238,14064.2,186.62 x 155.52,67.1,15.3,0
 release-1.3,2026-12-26,8861ea8,sign-off release,94238,14064.2,186.62 x 155.52,67.1,15.3,0.0,62.7,8.2,0,0,"signoff run --release of signoff/thc-1.3.toml on the build of signoff-19: SIGNOFF PASS, 31 checks passed, lock included; 29.8 min beside the end of signoff-19"
 ci-8,2026-12-26,a1a4b59,test,94238,14064.2,186.62 x 155.52,67.1,10.9,0.0,,8.2,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 15.4 min beside four drc draws"
 drc-seeds-1.3,2026-12-26,8861ea8,sign-off drc,94238,14064.2,186.62 x 155.52,67.1,,,,,,0,"drc check with seeds 2 to 5 on the 1.3 GDS of signoff-19, 64 of 320 windows each, all passing; with the default draw 200 distinct windows checked, 120 never"
+ci-9,2026-12-26,29faff5,test,94238,14064.2,186.62 x 155.52,67.1,10.9,0.0,,8.2,0,0,"make test through .ci/run on a clean clone with an empty HOME: passed in 13.9 min alone, after the documents' correction of the reset's transfer outcomes"

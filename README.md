@@ -120,7 +120,7 @@ the model's checks on it, the sign-off's lock, design, bench, coverage and mutan
 mends on 1.3 and, where each run must fail, on the 1.2 RTL. It builds the 1.3 layout through detailed routing and its
 repair with the route gate and the equivalence proof, and runs the own checks that need no sign-off parasitics, each
 with its bad input. It passed in 12.3 minutes on a clean clone of commit c43839e with an empty HOME, beside the start
-of a whole sign-off (run ci-7), and in 15.4 minutes on one of a1a4b59 beside four drc draws (run ci-8). `make signoff` rebuilds release 1.3 from a clean checkout to GDS and views, runs
+of a whole sign-off (run ci-7), in 15.4 minutes on one of a1a4b59 beside four drc draws (run ci-8), and in 13.9 minutes alone on one of 29faff5 (run ci-9). `make signoff` rebuilds release 1.3 from a clean checkout to GDS and views, runs
 `signoff run signoff/thc-1.3.toml` and every own check, the read-backs included (run signoff-19). The make targets of
 each release, what the two commands run, and their times are in `doc/releases.rst`.
 
